@@ -68,3 +68,8 @@ max = 6560
 [[goal]]
 figure = "bench_group_cycles"
 max = 500000
+
+[[goal]]
+figure = "die_area_um2"
+min = 24775
+max = 24777

@@ -40,8 +40,8 @@ RTL is frozen at commit 3b2ac1e and the outline at 761fe93.
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9% and 99.8%; 29 of 30 and 17 of 20 in run 04, 30 of 30 and 19 of 20 with the `close` case (run 05) | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met |
 
-The locked limits plan 100,000 cells where the requirements plan about 50,000; that item stands in
-`signoff/pending`. Figures that involve the SRAM rest on its typical-only timing model and are estimates.
+The `cells` setting of the sign-off limits (100,000) is a ceiling on synthesis, not the planned size
+(specification, section Passes and throughput). Figures that involve the SRAM rest on its typical-only timing model and are estimates.
 The four mutants that survived run 04 were answered by a new test case (`close`, commit 24e0145). One
 control mutant (95, a step-write handshake in the sequencer) still survives: it makes every group end two
 to six cycles earlier with bit-identical results, and the specification fixes no exact latency that a
