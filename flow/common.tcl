@@ -34,7 +34,9 @@ foreach vt {L SL} {
     lappend decap_masters DECAPx${size}_ASAP7_75t_$vt
   }
 }
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# the scan flops (SDFH) stay free for sizing once they are swapped in, since they drive the
+# lane registers' wide fan-out through a single inverting output
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # reset synchronizers stay out of the scan chains
 set unscanned_patterns {*release_stages* *assert_stages*}

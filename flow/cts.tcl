@@ -22,8 +22,8 @@ proc driver_location {net} {
 }
 
 # macro clock pins
-# the tree builder would put the macros on a tree of their own, clocked well before their
-# registers, so their clock pins are left out of it and joined to the register tree later
+# the tree builder would put the macros on a tree of their own with no relation to their
+# registers, so their clock pins are left out of it and get a spine of their own below
 set macro_clocks {}
 foreach macro [macro_instances] {
   set pin [$macro findITerm clk]
@@ -41,94 +41,6 @@ estimate_parasitics -placement
 proc clock_arrival {inst {pin_name CLK}} {
   set pin [get_pins [$inst getName]/$pin_name]
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-}
-
-# each macro gets a buffer of its own (about 15 ps at the slow corner) on a nearby net of its
-# own tree that carries the clock one buffer delay before its read capture flops see it, so
-# both ends of the read path are balanced and the long wire to the macro stays off that net,
-# and the capture flops' own net is behind a clock gate, so it cannot be used
-set buffer_delay 15.0
-set index 0
-foreach macro [macro_instances] {
-  set capture {}
-  set nets {}
-  foreach iterm [$macro getITerms] {
-    if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[clocked $inst]} {
-          dict set capture [$inst getName] $inst
-        } elseif {![[$inst getMaster] isBlock]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        }
-      }
-    }
-    set nets [lsort -unique $next]
-  }
-  set target ""
-  if {[dict size $capture]} {
-    set total 0.0
-    dict for {name inst} $capture {
-      set total [expr {$total + [clock_arrival $inst]}]
-    }
-    set target [expr {$total / [dict size $capture] - $buffer_delay}]
-  }
-
-  set pin_box [[$macro findITerm clk] getBBox]
-  set tree [list [dict get $macro_clocks [$macro getName]]]
-  set best ""
-  for {set position 0} {$position < [llength $tree]} {incr position} {
-    set net [lindex $tree $position]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend tree [[$inst findITerm Y] getNet]
-      }
-      lappend sinks [list $inst [[$iterm getMTerm] getName]]
-    }
-    if {![llength $sinks]} {
-      continue
-    }
-    set arrival 0.0
-    set distance 0.0
-    foreach sink $sinks {
-      lassign $sink inst pin_name
-      lassign [$inst getLocation] x y
-      set arrival [expr {$arrival + [clock_arrival $inst $pin_name] / [llength $sinks]}]
-      set distance [expr {$distance + (abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / $dbu / [llength $sinks]}]
-    }
-    set score [expr {0.5 * $distance + ($target eq "" ? 0 : abs($arrival - $target))}]
-    if {$best eq "" || $score < [lindex $best 0]} {
-      set best [list $score $net $arrival $distance]
-    }
-  }
-  lassign $best score net arrival distance
-  [$macro findITerm clk] connect $net
-  lassign [driver_location $net] x y
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$macro getName]/clk] \
-    -buffer_name macro_clock_$index -net_name macro_clock_$index \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts [format "%s: clock from %s, %.1f um away, arrival %.1f ps against %s ps at %d capture flops" \
-    [$macro getName] [$net getName] $distance $arrival \
-    [expr {$target eq "" ? "none" : [format %.1f [expr {$target + $buffer_delay}]]}] [dict size $capture]]
-  incr index
 }
 
 # constraints with the tree built
@@ -177,6 +89,202 @@ while 1 {
 if {abs($difference) > 30} {
   puts [format "WARNING insertion delays of clk and aclk are %.1f ps apart" $difference]
 }
+
+# macro clock spine
+# The macros should lead the registers that launch into their inputs by sram_clock_lead at
+# the fast corner, where hold binds, because a macro input needs its data 50 ps after the
+# clock edge (a fixed figure of the macro model) plus 8 ps of uncertainty. The read delay of
+# 218 ps keeps the read path's hold, and setup has more than 400 ps at both ends of the
+# macro, so the lead costs no binding margin.
+# The leaves near the macros arrive with the registers, so the macros get a spine of their
+# own from the clock port, ahead of the delay that balances aclk, through a trunk buffer
+# and one buffer a pair. The port sits under the lanes at the south edge, and even a tap at
+# the port gives less lead than the aim.
+set sram_clock_lead 35.0
+
+proc fast_arrival {inst {pin_name CLK}} {
+  return [get_property [get_pins [$inst getName]/$pin_name] arrival_min_rise]
+}
+
+proc mean {values} {
+  return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / double([llength $values]) : 0.0}]
+}
+
+# registers that launch into the macro's inputs (backward) or capture its read data (forward)
+proc register_neighbours {macro directions} {
+  set found {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    set direction [expr {[$iterm isOutputSignal] ? "forward" : "backward"}]
+    if {[[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL" && ![$iterm isSpecial]
+        && $direction in $directions} {
+      lappend nets [list [$iterm getNet] $direction]
+    }
+  }
+  for {set level 0} {$level < 6 && [llength $nets]} {incr level} {
+    set next {}
+    foreach item $nets {
+      lassign $item net direction
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ($direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal])} {
+          continue
+        }
+        if {[clocked $inst]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && ![$other isSpecial]
+              && ($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal])} {
+            lappend next [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [dict values $found]
+}
+
+# candidate taps: the nets of the top three levels of the macros' own tree
+proc clock_taps {root} {
+  set taps {}
+  set level_nets [list $root]
+  for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach net $level_nets {
+      set arrivals {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [string match macro_clock_* [$inst getName]]} {
+          continue
+        }
+        lappend arrivals [fast_arrival $inst [[$iterm getMTerm] getName]]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+      if {[llength $arrivals]} {
+        lappend taps [list $net [mean $arrivals]]
+      }
+    }
+    set level_nets $next
+  }
+  return $taps
+}
+
+# macro pairs, each with its reference arrival
+# the two macros of a pair face each other across their pin channel, so their clock pins
+# lie within one channel width
+set pairs {}
+set references {}
+foreach macro [macro_instances] {
+  set box [[$macro findITerm clk] getBBox]
+  set x [expr {double([$box xCenter]) / $dbu}]
+  set y [expr {double([$box yCenter]) / $dbu}]
+  set key ""
+  dict for {other members} $pairs {
+    lassign $other ox oy
+    if {abs($ox - $x) <= 2 * $macro_channel && abs($oy - $y) <= 2 * $macro_channel} {
+      set key $other
+    }
+  }
+  if {$key eq ""} {
+    set key [list $x $y]
+  }
+  dict lappend pairs $key $macro
+  set registers [register_neighbours $macro backward]
+  lappend references [mean [lmap inst $registers {fast_arrival $inst}]]
+  puts [format "%s: %d registers launch into its inputs, mean fast arrival %.1f ps" [$macro getName] \
+    [llength $registers] [lindex $references end]]
+}
+set target [expr {[mean $references] - $sram_clock_lead}]
+
+# one buffer a pair in its channel, one trunk buffer amid the pairs, and a spine of
+# repeaters at most spine_step apart from the root to the trunk
+set spine_step 50.0
+set root [dict get $macro_clocks [[lindex [macro_instances] 0] getName]]
+set pair_inputs {}
+set xs {}
+set ys {}
+set index 0
+dict for {key macros} $pairs {
+  set pins {}
+  set pin_xs {}
+  set pin_ys {}
+  foreach macro $macros {
+    set box [[$macro findITerm clk] getBBox]
+    lappend pin_xs [expr {double([$box xCenter]) / $dbu}]
+    lappend pin_ys [expr {double([$box yCenter]) / $dbu}]
+    [$macro findITerm clk] connect $root
+    lappend pins [get_pins [$macro getName]/clk]
+  }
+  set location [list [mean $pin_xs] [mean $pin_ys]]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+    -buffer_name macro_clock_pair_$index -net_name macro_clock_pair_$index -location $location]
+  lappend pair_inputs [get_pins [get_full_name $buffer]/A]
+  lappend xs [lindex $location 0]
+  lappend ys [lindex $location 1]
+  incr index
+}
+set trunk_location [list [mean $xs] [mean $ys]]
+set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pair_inputs \
+  -buffer_name macro_clock_trunk -net_name macro_clock_trunk -location $trunk_location]
+
+lassign [driver_location $root] x y
+set root_location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+set length [expr {abs([lindex $root_location 0] - [lindex $trunk_location 0]) + abs([lindex $root_location 1] - [lindex $trunk_location 1])}]
+set repeaters [expr {max(1, int(ceil($length / $spine_step)) - 1)}]
+for {set step 1} {$step <= $repeaters} {incr step} {
+  set share [expr {double($step) / $repeaters}]
+  if {$step == $repeaters} {
+    set share 1.0
+  }
+  set location [lmap near $trunk_location far $root_location {expr {$near + $share * ($far - $near)}}]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [get_pins [get_full_name $buffer]/A] \
+    -buffer_name macro_clock_spine_$step -net_name macro_clock_spine_$step -location $location]
+}
+set spine [$block findInst [get_full_name $buffer]]
+set taps [clock_taps $root]
+
+# The tap is chosen from measured arrivals with the spine in place, and moved until the
+# macros are within 10 ps of their target or the choice repeats.
+set tap $root
+set tried {}
+while 1 {
+  estimate_parasitics -placement
+  set arrival [mean [lmap macro [macro_instances] {fast_arrival $macro clk}]]
+  set spine_delay [expr {$arrival - [fast_arrival $spine A]}]
+  lappend tried [$tap getName]
+  puts [format "macro clock from %s: mean fast arrival %.1f ps, target %.1f ps" [$tap getName] $arrival $target]
+  if {abs($arrival - $target) <= 10} {
+    break
+  }
+  set best ""
+  foreach candidate $taps {
+    lassign $candidate net tap_arrival
+    set error [expr {abs($tap_arrival + $spine_delay - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net]
+    }
+  }
+  set tap [lindex $best 1]
+  if {[$tap getName] in $tried} {
+    break
+  }
+  set input [$spine findITerm A]
+  $input disconnect
+  $input connect $tap
+  lassign [driver_location $tap] x y
+  $spine setLocation $x $y
+}
+foreach macro [macro_instances] reference $references {
+  puts [format "%s: fast arrival %.1f ps, %.1f ps before its launch registers" [$macro getName] \
+    [fast_arrival $macro clk] [expr {$reference - [fast_arrival $macro clk]}]]
+}
+
 detailed_placement
 
 # timing repair at both corners

@@ -149,6 +149,8 @@ foreach clock {clk aclk} {
 
 # sram capture flops
 set capture {}
+set launch {}
+set data_inputs {}
 foreach macro $macros {
   if {![dict exists $sram_clock_pins $macro]} {
     lappend problems "$macro has no clock pin on clk or aclk"
@@ -166,6 +168,26 @@ foreach macro $macros {
     lappend problems "no capture flops found for $macro"
   }
   dict set capture $macro [dict keys $flops]
+
+  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+  set inputs [lsearch -all -inline -not -exact [lmap pin $inputs {get_full_name $pin}] $macro/clk]
+  dict set data_inputs $macro $inputs
+  set flops {}
+  foreach pin [get_fanin -to [get_pins $inputs] -startpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[regexp {^(.*)/[^/]+$} $name -> inst] && [dict exists $register_pins $inst]} {
+      dict set flops [dict get $register_pins $inst] 1
+    }
+  }
+  if {![dict size $flops]} {
+    lappend problems "no launch flops found for $macro"
+  }
+  dict set launch $macro [dict keys $flops]
+}
+
+proc worst_slack {check corner args} {
+  set paths [find_timing_paths -path_delay $check -scenes $corner {*}$args]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
 }
 
 # arrival midway between early and late, from the clock edge
@@ -230,25 +252,36 @@ foreach {corner label} $corners {
     $difference [expr {[dict get $means aclk] - [dict get $means clk]}]]
 
   # sram clock pins
-  puts [format "%-48s %8s %8s %9s %10s" sram clock flops "flop mean" difference]
+  # against the flops that capture the read data and those that launch address, data and
+  # enables, with the worst slack of the read path and at the macro inputs
+  set check [expr {$label eq "SS" ? "max" : "min"}]
+  puts [format "%-48s %7s %8s %8s %8s %8s %8s" sram clock capture launch \
+    "read $check" "input $check" ""]
   foreach macro $macros {
-    if {![dict exists $sram_clock_pins $macro] || ![llength [dict get $capture $macro]]} {
+    if {![dict exists $sram_clock_pins $macro]} {
       continue
     }
     lassign [dict get $sram_clock_pins $macro] pin clock
     set arrival [insertion_delay $pin $corner $clock]
-    set values {}
-    foreach flop [dict get $capture $macro] {
-      if {[dict exists $delays $flop]} {
-        lappend values [dict get $delays $flop]
-      }
-    }
     if {$arrival eq ""} {
       continue
     }
-    set target [mean $values]
-    puts [format "%-48s %8.1f %8d %9.1f %10.1f" $macro $arrival [llength $values] $target [expr {$arrival - $target}]]
+    set means {}
+    foreach group {capture launch} {
+      set values {}
+      foreach flop [dict get [set $group] $macro] {
+        if {[dict exists $delays $flop]} {
+          lappend values [dict get $delays $flop]
+        }
+      }
+      lappend means [expr {[mean $values] - $arrival}]
+    }
+    set read [worst_slack $check $corner -from [get_pins $pin]]
+    set input [worst_slack $check $corner -to [get_pins [dict get $data_inputs $macro]]]
+    puts [format "%-48s %7.1f %+8.1f %+8.1f %8s %8s" $macro $arrival {*}$means \
+      [expr {$read eq "none" ? $read : [format %.1f $read]}] [expr {$input eq "none" ? $input : [format %.1f $input]}]]
   }
+  puts "(capture and launch: mean flop insertion delay less the macro's, so a positive figure means the macro leads)"
 }
 
 # verdict
