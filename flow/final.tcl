@@ -9,7 +9,11 @@ save_stage 6_final
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+
+# each corner reads the parasitics by name, because a single read left the fast
+# corner's hold several ps off in OpenROAD
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
 report_stage 6_final
 report_clock_skew -scenes slow > $build/reports/6_final_skew.rpt
 
