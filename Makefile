@@ -68,7 +68,8 @@ $(eval $(call stage_rule,pdn,2_pdn,$(PNR)/1_floorplan.odb))
 $(eval $(call stage_rule,place,3_place,$(PNR)/2_pdn.odb))
 $(eval $(call stage_rule,cts,4_cts,$(PNR)/3_place.odb))
 $(eval $(call stage_rule,route,5_route,$(PNR)/4_cts.odb))
-$(eval $(call stage_rule,final,6_final,$(PNR)/5_route.odb))
+$(eval $(call stage_rule,eco,5_eco,$(PNR)/5_route.odb))
+$(eval $(call stage_rule,final,6_final,$(PNR)/5_eco.odb))
 
 # gds
 # KLayout finds the LEF files relative to the DEF, so its technology file is written beside it.

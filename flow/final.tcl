@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_route 1
+open_stage 5_eco 1
 global_connect
 check_placement
 
