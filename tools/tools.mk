@@ -8,7 +8,10 @@ synthesize = mkdir -p $(1) && \
 
 # layout stage
 # $(1) script, $(2) log
+# Hold repair keeps nothing in hand at endpoints that already meet the margin, which otherwise
+# get padding too.
 place_and_route = BUILD=$(PNR) NETLIST=$(NETLIST) SDC=$(SDC) THREADS=$(NUM_THREADS) \
+	HOLD_REPAIR_OPTIONS=-hold_missed_only \
 	PLATFORM_DIR=$(PLATFORM_DIR) laypnr -exit $(1) > $(2) 2>&1
 
 # simulation
