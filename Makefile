@@ -55,7 +55,7 @@ synth: $(NETLIST)
 # layout
 # Each stage runs flow/NAME.tcl on the previous stage's database and saves build/pnr/N_NAME.odb and .def.
 define stage_rule
-$(eval $(call stamp_rule,$(PNR)/$(2).sha256,$(3) $(SDC) flow/common.tcl flow/$(1).tcl))
+$(eval $(call stamp_rule,$(PNR)/$(2).sha256,$(3) $(SDC) flow/common.tcl flow/$(1).tcl tools/tools.mk))
 
 $(PNR)/$(2).odb: $(PNR)/$(2).sha256
 	$$(call place_and_route,flow/$(1).tcl,$(PNR)/$(2).log)

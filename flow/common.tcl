@@ -269,3 +269,11 @@ proc repair_output_hold {margin estimate} {
   set ::sta_crpr_enabled 1
   puts "output hold: $added buffers, [llength $ports] ports still short"
 }
+
+# hold repair
+# HOLD_REPAIR_OPTIONS carries the layout tool's own options, set by the make recipe, that keep
+# the repair to the endpoints that miss the margin
+proc repair_hold {margin} {
+  set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+  repair_timing -hold -hold_margin $margin {*}$options
+}

@@ -290,7 +290,7 @@ detailed_placement
 # timing repair at both corners
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 repair_output_hold 10 -placement
 detailed_placement
 check_placement

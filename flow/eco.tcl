@@ -183,7 +183,7 @@ if {min([dict get $before setup_slow_ps], [dict get $before setup_fast_ps]) < $s
   repair_timing -setup -setup_margin $setup_margin
 }
 if {min([dict get $before hold_slow_ps], [dict get $before hold_fast_ps]) < $hold_margin} {
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold $hold_margin
 }
 repair_output_hold $port_hold_margin -global_routing
 

@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_nets
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold 10
 repair_output_hold 10 -global_routing
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_route_congestion_repair.rpt
