@@ -30,7 +30,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan pdn place cts route final views signoff sim equiv early test clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final views signoff sim equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
