@@ -84,23 +84,45 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 final: $(PNR)/6_final.gds
 
 # hand-off views
-# Timing models are written one corner a session, and the slow session also writes the LEF and SDC.
+# Every mode and corner is timed in a session of its own. The constraints are first resolved on
+# the layout, and the timing models then read the resolved files.
 VIEWS := $(BUILD)/views
+VIEW_MODES := func shift
+VIEW_CORNERS := SS TT FF
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _chains.txt $(VIEW_CORNERS:%=_%.lib) \
+	$(VIEW_TIMING:%=_%.sdc))
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS)/$(TOP)_%.lib: $(PNR)/6_final.odb flow/views.tcl
-	@mkdir -p $(@D)
-	VIEW_CORNER=$* VIEWS=$(VIEWS) $(call place_and_route,flow/views.tcl,$(VIEWS)/$(TOP)_$*.log)
+$(VIEWS)/$(TOP)_%.sdc: $(PNR)/6_final.odb $(VIEW_MODES:%=constraints/$(TOP)_%.sdc) flow/common.tcl \
+		flow/views_common.tcl flow/views_sdc.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEWS=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+		VIEW_SDC=constraints/$(TOP)_$(call view_mode,$*).sdc \
+		$(call place_and_route,flow/views_sdc.tcl,$(VIEWS)/logs/$*_sdc.log)
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).sdc: $(VIEWS)/$(TOP)_SS.lib
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc flow/views.tcl
+	VIEWS=$(VIEWS) VIEW_CORNER=$* $(call place_and_route,flow/views.tcl,$(VIEWS)/logs/$*_lib.log)
+
+$(VIEWS)/$(TOP).lef: $(PNR)/6_final.odb flow/common.tcl flow/views_common.tcl flow/views_lef.tcl
+	@mkdir -p $(VIEWS)/logs
+	VIEWS=$(VIEWS) $(call place_and_route,flow/views_lef.tcl,$(VIEWS)/logs/lef.log)
+
+$(VIEWS)/$(TOP)_chains.txt: $(PNR)/6_final.odb scripts/scan_chains.tcl
+	@mkdir -p $(VIEWS)/logs
+	DESIGN_FILE=$(PNR)/6_final.odb CHAIN_FILE=$@ \
+		$(call place_and_route,scripts/scan_chains.tcl,$(VIEWS)/logs/chains.log)
 
 $(VIEWS)/$(TOP).gds: $(PNR)/6_final.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(VIEWS)/$(TOP).%: $(PNR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(PNR)/6_final.$* $@
 
-views: $(addprefix $(VIEWS)/$(TOP),_SS.lib _TT.lib _FF.lib .lef .sdc .gds .v .spef)
+views: $(VIEW_FILES)
 
 # sign-off
 # The command judges the layout, and the project's own checks cover the rest. Every check runs, and

@@ -1,34 +1,19 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] views_common.tcl]
 
 set corner $::env(VIEW_CORNER)
-set views $::env(VIEWS)
-file mkdir $views
+set view $views/${design}_$corner.lib
 
-# One corner a session, because with several loaded the fast model takes the slow clock-to-output.
-set_thread_count $threads
-foreach file [corner_libraries $corner] {
-  read_liberty $file
-}
-read_db $build/6_final.odb
-
-# The block's own port drivers are left out of the views, since the top drives these ports itself
-# and would otherwise count a driver twice.
-set file [open $::env(SDC)]
+# the top drives the block's inputs itself, so the drivers of the block's own budgets stay out
+set file [open $views/${design}_func_$corner.sdc]
 set constraints [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-set file [open $views/without_drivers.sdc w]
+file mkdir $views/logs
+set file [open $views/logs/${design}_model_$corner.sdc w]
 puts $file $constraints
 close $file
 
-set ::clock_tree_built 1
-read_sdc $views/without_drivers.sdc
-set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
-
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_sdc $views/$design.sdc
-}
+open_layout $corner
+read_sdc $views/logs/${design}_model_$corner.sdc
+write_timing_model -library_name ${design}_$corner $view
+stamp_view $view "/* $design at $corner, func mode, written by make views from the finished layout */"
