@@ -85,13 +85,13 @@ final: $(PNR)/6_final.gds
 
 # hand-off views
 # Every mode and corner is timed in a session of its own. The constraints are first resolved on
-# the layout, and the timing models then read the resolved files.
+# the layout, and the timing models and reports then read the resolved files.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _chains.txt $(VIEW_CORNERS:%=_%.lib) \
-	$(VIEW_TIMING:%=_%.sdc))
+	$(VIEW_TIMING:%=_%.sdc)) $(VIEW_TIMING:%=$(VIEWS)/reports/%_summary.rpt)
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -108,6 +108,10 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc flow/views.tcl
 $(VIEWS)/$(TOP).lef: $(PNR)/6_final.odb flow/common.tcl flow/views_common.tcl flow/views_lef.tcl
 	@mkdir -p $(VIEWS)/logs
 	VIEWS=$(VIEWS) $(call place_and_route,flow/views_lef.tcl,$(VIEWS)/logs/lef.log)
+
+$(VIEWS)/reports/%_summary.rpt $(VIEWS)/reports/%_paths.rpt: $(VIEWS)/$(TOP)_%.sdc flow/views_timing.tcl
+	VIEWS=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+		$(call place_and_route,flow/views_timing.tcl,$(VIEWS)/logs/$*_timing.log)
 
 $(VIEWS)/$(TOP)_chains.txt: $(PNR)/6_final.odb scripts/scan_chains.tcl
 	@mkdir -p $(VIEWS)/logs
