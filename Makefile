@@ -91,7 +91,7 @@ VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _chains.txt $(VIEW_CORNERS:%=_%.lib) \
-	$(VIEW_TIMING:%=_%.sdc)) $(VIEW_TIMING:%=$(VIEWS)/reports/%_summary.rpt)
+	$(VIEW_TIMING:%=_%.sdc)) $(VIEW_TIMING:%=$(VIEWS)/reports/%_summary.rpt) $(VIEWS)/reports/models.rpt
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -112,6 +112,10 @@ $(VIEWS)/$(TOP).lef: $(PNR)/6_final.odb flow/common.tcl flow/views_common.tcl fl
 $(VIEWS)/reports/%_summary.rpt $(VIEWS)/reports/%_paths.rpt: $(VIEWS)/$(TOP)_%.sdc flow/views_timing.tcl
 	VIEWS=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 		$(call place_and_route,flow/views_timing.tcl,$(VIEWS)/logs/$*_timing.log)
+
+# the models are read back together, to see that each corner carries its own figures
+$(VIEWS)/reports/models.rpt: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEWS)/$(TOP).v flow/views_check.tcl
+	VIEWS=$(VIEWS) $(call place_and_route,flow/views_check.tcl,$(VIEWS)/logs/models.log)
 
 $(VIEWS)/$(TOP)_chains.txt: $(PNR)/6_final.odb scripts/scan_chains.tcl
 	@mkdir -p $(VIEWS)/logs
