@@ -85,13 +85,16 @@ final: $(PNR)/6_final.gds
 
 # hand-off views
 # Every mode and corner is timed in a session of its own. The constraints are first resolved on
-# the layout, and the timing models and reports then read the resolved files.
+# the layout, and the timing models and reports then read the resolved files. make views also
+# copies the LEF and the models into views/, where they are committed, and sign-off compares
+# the committed copies with those just built.
 VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _chains.txt $(VIEW_CORNERS:%=_%.lib) \
 	$(VIEW_TIMING:%=_%.sdc)) $(VIEW_TIMING:%=$(VIEWS)/reports/%_summary.rpt) $(VIEWS)/reports/models.rpt
+COMMITTED_VIEWS := $(addprefix views/$(TOP),.lef $(VIEW_CORNERS:%=_%.lib))
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
@@ -130,7 +133,10 @@ $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(VIEWS)/$(TOP).%: $(PNR)/6_final.odb
 	@mkdir -p $(@D)
 	cp $(PNR)/6_final.$* $@
 
-views: $(VIEW_FILES)
+views/%: $(VIEWS)/%
+	cp $< $@
+
+views: $(VIEW_FILES) $(COMMITTED_VIEWS)
 
 # sign-off
 # The command judges the layout, and the project's own checks cover the rest. Every check runs, and
@@ -147,7 +153,7 @@ $(BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(PNR)/6
 
 own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && echo "open $(2)" || { echo "FAIL $(2)"; touch $(BUILD)/own_checks.failed; }; }
 
-signoff: $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f
+signoff: $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES)
 	@mkdir -p $(BUILD)/sim
 	rm -f $(BUILD)/own_checks.failed $(BUILD)/scan/chains.txt
 	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/own_checks.failed

@@ -57,6 +57,16 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [power]
 workload = "test=workload"
 
+# The hand-off abstract and timing models are committed, and must equal those that make views
+# builds from the finished layout.
+[[rebuilt]]
+committed = "views/srs_toa.lef"
+built = "build/views/srs_toa.lef"
+
+[[rebuilt]]
+committed = "views/srs_toa_*.lib"
+built = "build/views/srs_toa_*.lib"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "aresetn"]
