@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 set views $::env(VIEWS)
 file mkdir $views
 
-# one corner a session, because with several loaded the fast views take the slow clock-to-output
+# One corner a session, because a fast model written with the slow corner also loaded carries
+# the slow minimum period of both clocks.
 proc open_layout {corner} {
   global build threads
   set_thread_count $threads
