@@ -1942,8 +1942,6 @@ MACRO srs_toa
     DIRECTION INOUT ;
     USE POWER ;
     PORT
-      LAYER M9 ;
-        RECT  181.84 2.151 183.44 126.369 ;
         RECT  160.24 2.151 161.84 126.369 ;
         RECT  138.64 2.151 140.24 126.369 ;
         RECT  117.04 2.151 118.64 126.369 ;
@@ -1952,8 +1950,6 @@ MACRO srs_toa
         RECT  52.24 2.151 53.84 126.369 ;
         RECT  30.64 2.151 32.24 126.369 ;
         RECT  9.04 2.151 10.64 126.369 ;
-      LAYER M8 ;
-        RECT  3.24 115.96 189.54 117.56 ;
         RECT  3.24 94.36 189.54 95.96 ;
         RECT  3.24 72.76 189.54 74.36 ;
         RECT  3.24 51.16 189.54 52.76 ;
@@ -1965,8 +1961,6 @@ MACRO srs_toa
     DIRECTION INOUT ;
     USE GROUND ;
     PORT
-      LAYER M9 ;
-        RECT  179.24 2.151 180.84 126.369 ;
         RECT  157.64 2.151 159.24 126.369 ;
         RECT  136.04 2.151 137.64 126.369 ;
         RECT  114.44 2.151 116.04 126.369 ;
@@ -1975,8 +1969,6 @@ MACRO srs_toa
         RECT  49.64 2.151 51.24 126.369 ;
         RECT  28.04 2.151 29.64 126.369 ;
         RECT  6.44 2.151 8.04 126.369 ;
-      LAYER M8 ;
-        RECT  3.24 113.36 189.54 114.96 ;
         RECT  3.24 91.76 189.54 93.36 ;
         RECT  3.24 70.16 189.54 71.76 ;
         RECT  3.24 48.56 189.54 50.16 ;
@@ -2006,10 +1998,6 @@ MACRO srs_toa
     LAYER M6 ;
      RECT  0 0 192.78 128.52 ;
     LAYER M7 ;
-     RECT  0 0 192.78 128.52 ;
-    LAYER M8 ;
-     RECT  0 0 192.78 128.52 ;
-    LAYER M9 ;
      RECT  0 0 192.78 128.52 ;
   END
 END srs_toa
