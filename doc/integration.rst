@@ -2,108 +2,613 @@
 srs_toa integration notes
 =========================
 
-``srs_toa`` is delivered as a flat hard block for ASAP7 with its GDS, LEF, a
-Liberty view for each corner, the final netlist, SPEF and the SDC of each
-mode. This note lists what the SoC must provide around it. Ports, registers
-and reset behaviour are specified in srs_toa interface, and the function in
-the srs_toa specification.
+``srs_toa`` is a flat ASAP7 hard block of 192.78 x 128.52 um that holds eight
+``fakeram_256x64`` SRAMs. It runs its core on ``clk`` at 1.0 GHz and its
+AXI4-Lite slave on ``aclk`` at 500 MHz, a clock that the SoC divides from
+``clk``. Full scan is stitched in eight chains. The function, the ports and the
+registers are specified in srs_toa interface and srs_toa specification. The
+outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
+
+Measured figures in this note come from run 04, the whole sign-off of commit
+0f06014, which passed. Each table or sentence that gives one names the run.
+
+
+Pins
+====
+
+Positions are the centres of the pin shapes along their edge, in um from the
+south-west corner of the die in the R0 orientation, so a west or east pin is
+given by y and a north or south pin by x. Every signal pin is a rectangle
+0.024 um wide that reaches 0.192 um into the die. Bit 0 of each bus is at the
+low end of its range, and the pins of a bus are evenly spaced. The positions
+are those of the final layout of run 04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 7 8 8 7 20
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``clk``
+     - in
+     -
+     - south
+     - M5
+     - 144.828
+   * - ``rst_n``
+     - in
+     -
+     - south
+     - M5
+     - 140.268
+   * - ``aclk``
+     - in
+     -
+     - north
+     - M5
+     - 101.532
+   * - ``aresetn``
+     - in
+     -
+     - north
+     - M5
+     - 102.348
+   * - ``smp_data[31:0]``
+     - in
+     - ``clk``
+     - west
+     - M4
+     - 47.532 to 70.476
+   * - ``smp_tag[11:0]``
+     - in
+     - ``clk``
+     - west
+     - M4
+     - 71.244 to 79.404
+   * - ``smp_ready``
+     - out
+     - ``clk``
+     - west
+     - M4
+     - 80.124
+   * - ``smp_valid``
+     - in
+     - ``clk``
+     - west
+     - M4
+     - 80.892
+   * - ``res_valid``
+     - out
+     - ``clk``
+     - east
+     - M4
+     - 4.092
+   * - ``res_ready``
+     - in
+     - ``clk``
+     - east
+     - M4
+     - 5.916
+   * - ``res_last``
+     - out
+     - ``clk``
+     - east
+     - M4
+     - 7.740
+   * - ``res_data[63:0]``
+     - out
+     - ``clk``
+     - east
+     - M4
+     - 9.564 to 124.428
+   * - ``s_axi_awvalid``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 103.164
+   * - ``s_axi_awready``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 103.980
+   * - ``s_axi_awaddr[11:0]``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 104.748 to 113.580
+   * - ``s_axi_wvalid``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 114.396
+   * - ``s_axi_wready``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 115.164
+   * - ``s_axi_wdata[31:0]``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 115.980 to 140.844
+   * - ``s_axi_wstrb[3:0]``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 141.660 to 144.060
+   * - ``s_axi_bvalid``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 144.828
+   * - ``s_axi_bready``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 145.644
+   * - ``s_axi_bresp[1:0]``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 146.460 to 147.228
+   * - ``s_axi_arvalid``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 148.044
+   * - ``s_axi_arready``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 148.860
+   * - ``s_axi_araddr[11:0]``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 149.676 to 158.460
+   * - ``s_axi_rvalid``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 159.276
+   * - ``s_axi_rready``
+     - in
+     - ``aclk``
+     - north
+     - M5
+     - 160.092
+   * - ``s_axi_rdata[31:0]``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 160.860 to 185.724
+   * - ``s_axi_rresp[1:0]``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 186.540 to 187.356
+   * - ``irq``
+     - out
+     - ``aclk``
+     - north
+     - M5
+     - 188.124
+   * - ``scan_en``
+     - in
+     -
+     - south
+     - M5
+     - 149.436
+   * - ``scan_in[7:0]``
+     - in
+     - ``clk``
+     - south
+     - M5
+     - 103.452 to 181.644
+   * - ``scan_out[7:0]``
+     - out
+     - ``clk``
+     - south
+     - M5
+     - 108.060 to 186.252
+
+On the south edge ``scan_in[i]`` and ``scan_out[i]`` alternate about 4.6 um
+apart. Chains 0 to 3 lie west of ``rst_n``, and chains 4 to 7 east of
+``scan_en``. The supply pins are described in Supply pins below.
 
 
 Clocks
 ======
 
-.. list-table::
+``aclk`` must be divided from ``clk`` in the SoC, so the two clocks form one
+synchronous system and every path between them is an ordinary single-cycle
+path of 1 ns. Each rising edge of ``aclk`` must lie within 40 ps either side
+of a rising edge of ``clk``, measured at the pins, at every corner. Note that
+the two pins are on opposite edges of the block. Nothing inside the block
+checks the window, and the crossings between the domains rely on it, so the
+SoC timing must show it.
+
+The constraints model the window as source latency on ``aclk`` of -40 ps
+early and +40 ps late, and no reconvergence credit is taken for it. A path
+between the clocks, or at an ``aclk`` port, is therefore timed against the
+whole 80 ps spread. Both clocks carry 30 ps of setup and 8 ps of hold
+uncertainty, and cell and wire delays are derated by 5% each way (10% on the
+SRAM). In the ``shift`` mode both clocks run at the shift frequency of Scan
+from a common edge, with the same window.
+
+The ``clk`` tree is rooted at the south pin and the ``aclk`` tree at the north
+pin. The mean insertion delay from the pin to the registers gives the edge
+against which the port budgets count.
+
+.. list-table:: Mean clock arrival at the registers, run 04
    :header-rows: 1
-   :widths: 12 14 74
+   :widths: 20 20 20 20
 
    * - Clock
-     - Period
-     - Requirement at the block's pins
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
    * - ``clk``
-     - 1.000 ns
-     - Core clock. The block's own tree starts at the south pin.
+     - 250.9
+     - 186.3
+     - 149.8
    * - ``aclk``
-     - 2.000 ns
-     - Divided from ``clk`` in the SoC. Every rising edge of ``aclk`` must
-       coincide with a rising edge of ``clk`` within plus or minus 40 ps at
-       the pins.
-
-The two clocks are timed together as one synchronous system. The paths
-between them are ordinary single-cycle paths, so ``aclk`` must not be taken
-from any other source, and the 40 ps window must hold at every corner. The
-window is modelled in the block's SDC as early and late source latency on
-``aclk``. No credit is taken for it.
-
-In the ``shift`` mode both clocks run at 10 ns.
+     - 251.6
+     - 186.7
+     - 149.8
 
 
 Resets
 ======
 
-``rst_n`` and ``aresetn`` are active low and asserted asynchronously. Each is
-released inside the block through its own synchronizer, so the SoC may
-release them at any time. Each must be held low for at least four cycles of
-its own clock with that clock running. Either reset may be asserted alone
-while the other domain keeps running.
-
-
-Signals and budgets
-===================
+Both resets are active low and may be asserted asynchronously, alone, together
+or overlapping in any order. Each is released inside the block through a
+synchronizer in its domain, so the SoC may release it at any time. The
+pins have no hold or removal check against a clock. What each reset clears,
+and how the ports behave around it, is given in srs_toa interface, section
+Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 10 18 54
+   :widths: 14 18 68
 
-   * - Interface
-     - Edge
+   * - Reset
+     - Domain
+     - Minimum length
+   * - ``rst_n``
+     - core, ``clk``
+     - 4 cycles of ``clk`` (4 ns), with ``clk`` running
+   * - ``aresetn``
+     - AXI, ``aclk``
+     - 4 cycles of ``aclk`` (8 ns), with ``aclk`` running
+
+
+Port timing
+===========
+
+A budget is the largest delay outside the block, for inputs from the launching
+edge to the pin and for outputs from the pin to the capturing edge. It counts
+from the mean clock arrival at the block registers (see Clocks), not from the
+clock pin. The minimum delay outside is 0 for every port, so a connection
+with no delay at all still meets hold. The budgets were met with a
+``BUFx2_ASAP7_75t_L`` driving every input and 4 fF on every output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
      - Clock
-     - Budget outside the block
+     - Budget
+     - Mode
    * - ``smp_*``
-     - west
      - ``clk``
-     - 450 ps for inputs and for outputs
+     - 450 ps
+     - ``func`` and ``shift``
    * - ``res_*``
-     - east
      - ``clk``
-     - 400 ps for inputs and for outputs
+     - 400 ps
+     - ``func`` and ``shift``
    * - ``s_axi_*``, ``irq``
-     - north
      - ``aclk``
-     - 1.0 ns for inputs and for outputs
-   * - ``clk``, ``rst_n``, ``scan_*``
-     - south
-     -
-     - not budgeted
+     - 1.0 ns
+     - ``func`` and ``shift``
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 500 ps
+     - ``func``
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 4.0 ns
+     - ``shift``
 
-Budgets count from the mean clock arrival at the block's registers. The views
-assume a ``BUFx2_ASAP7_75t_L`` driver on every input and a 4 fF load on every
-output. ``irq`` is a level, synchronous to ``aclk``.
+``rst_n``, ``aresetn`` and ``scan_en`` have no budget. The paths from the two
+reset pins are bounded inside the block by a maximum delay, and ``scan_en`` is
+held constant by case analysis in both modes.
 
+.. list-table:: Worst slack at sign-off, run 04
+   :header-rows: 1
+   :widths: 20 40 40
 
-Power
-=====
-
-``VDD`` and ``VSS`` are the block's only supplies. They are brought out as
-straps on M8 and M9, which are the supply pins of the LEF. The SoC grid must
-connect to them on M9 or above. The static drop inside the block is budgeted
-at 3% of the supply on each rail, with 2 mW for each SRAM, so the SoC must
-keep its own share of the drop apart from that figure.
-
-
-Routing over the block
-======================
-
-Signals inside the block use M1 to M7. M8 and M9 carry power only. The SoC
-must not route signals over the block on any layer.
+   * - Mode
+     - Setup, SS
+     - Hold, FF
+   * - ``func``
+     - +31.9 ps
+     - +6.8 ps
+   * - ``shift``
+     - +4,595 ps
+     - +6.8 ps
 
 
 Scan
 ====
 
-Full scan is stitched as eight chains from ``scan_in[i]`` to ``scan_out[i]``,
-shifted at 100 MHz with ``scan_en`` high. ``scan_en`` must be low in
-functional operation. The SRAM chip enables are forced low while ``scan_en``
-is high, so a shift never writes the buffer. The chain order and lengths are
-written by the flow (``make views``) next to the netlist. Because the kit's
-scan flip-flop has an inverting output, a chain can invert the shifted data.
-The chain file gives the parity of each chain.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and shift at
+100 MHz while ``scan_en`` is high. ``scan_en`` must be low in functional
+operation. It is not timed in either mode, so the SoC must settle it before the
+first clock edge of the new mode. The SRAM chip enables are forced low while
+``scan_en`` is high, so a shift cannot write the buffer. The reset
+synchronizers are not on a chain.
+
+The kit scan flop has only an inverting output. The chain check of run 04
+counted an odd number of inversions on every chain, so each chain returns the
+complement of the data shifted in.
+
+.. list-table:: Chains, run 04
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Flops each
+     - Clocks
+   * - 0 to 6
+     - 985
+     - ``clk`` only
+   * - 7
+     - 985
+     - 307 ``aclk`` flops from ``scan_in[7]``, then the lockup latch
+       ``scan_lockup_7`` (``DLLx1_ASAP7_75t_L`` on the ``aclk`` tree), then
+       678 ``clk`` flops
+
+During the shift the SoC must drive both clocks at that frequency with the
+window of Clocks, hold ``scan_en`` high and meet the shift budgets of Port
+timing on ``scan_in`` and ``scan_out``. The shift simulation of run 04 held
+both resets high and drove ``aclk`` from ``clk``. The flop order and the
+inversion count of each chain are written to ``build/scan/chains.txt`` by the
+scan chain check of ``make signoff``.
+
+
+Supply pins
+===========
+
+``VDD`` and ``VSS`` are the only supplies. Their pins are the top straps of
+the block grid on M8 and M9, 1.6 um wide at a pitch of 21.6 um for each net.
+Each ``VSS`` strap lies 1.0 um from its ``VDD`` partner, so a pair is 4.2 um
+wide and 17.4 um of the pitch holds no supply metal. The positions below are
+those of the final layout of run 04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 12 10 30 28
+
+   * - Net
+     - Layer
+     - Direction
+     - Straps
+     - Centres (um)
+     - Extent (um)
+   * - ``VSS``
+     - M9
+     - vertical
+     - 9
+     - x = 7.24 to 180.04
+     - y = 2.151 to 126.369
+   * - ``VDD``
+     - M9
+     - vertical
+     - 9
+     - x = 9.84 to 182.64
+     - y = 2.151 to 126.369
+   * - ``VSS``
+     - M8
+     - horizontal
+     - 6
+     - y = 6.16 to 114.16
+     - x = 3.24 to 189.54
+   * - ``VDD``
+     - M8
+     - horizontal
+     - 6
+     - y = 8.76 to 116.76
+     - x = 3.24 to 189.54
+
+The straps end inside the outline, so they cannot be joined by abutment at the
+block edge. The abstract leaves only V9 and the Pad layer free above them (see
+Routing over the block), so the SoC grid reaches them from above through V9.
+
+The specification allows a static drop of 3% of the supply on each rail. In
+run 04 ``VDD`` dropped 4.7 mV (0.67%) and ``VSS`` rose 4.3 mV (0.61%) at TT
+(0.70 V) with the power of Power below, SRAM allowance included. The
+analysis held every M9 strap of each net at its ideal supply over its whole
+length, so the drop of the SoC grid down to the straps comes on top of these
+figures.
+
+
+Routing over the block
+======================
+
+The block routes its signals on M1 to M7 and puts no signal wire on M8 or M9.
+Its abstract is written with ``write_abstract_lef -bloat_occupied_layers`` and
+obstructs every layer from M1 to M9 over the whole outline, from (0, 0) to
+(192.78, 128.52), as it does the threshold-voltage implant layers. The SoC
+therefore must not route any signal over the block on M1 to M9. The 17.4 um
+gaps between the strap pairs on M8 and M9 are empty in the GDS, but the
+abstract does not open them, and using them would need an abstract that does
+and a check of the SoC wires against the straps.
+
+
+Power
+=====
+
+Power was computed by the sign-off at TT (0.70 V, 25 °C) in the ``func`` mode
+on the testbench workload run, 178.9 us at M = 816 and G = 8, with the
+extracted parasitics of the final layout.
+
+.. list-table:: Power at TT on the workload, run 04
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Group
+     - Power (mW)
+   * - Clock network
+     - 2.77
+   * - Sequential cells
+     - 5.26
+   * - Combinational cells
+     - 8.89
+   * - SRAMs
+     - 38.62
+   * - Total
+     - 55.55
+
+The SRAM figure is the sum of two parts. The SRAM Liberty model gives
+22.62 mW for the eight macros on the workload activity, 1.03 mW of it leakage.
+To that the sign-off adds 2 mW for each macro, the figure assumed in srs_toa
+specification, section Power grid, which makes 16.00 mW in all. Both parts
+are estimates, because the kit model of the SRAM is typical only.
+
+
+Hand-off views
+==============
+
+The views are built by ``make views`` into ``build/views/`` from the final
+layout. The LEF and the three Liberty models are also committed under
+``views/``, and the sign-off compares each committed copy with the one just
+built (Liberty figures within 1%). The other views are never committed.
+
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Role
+   * - SS
+     - 0.63 V
+     - 100 °C
+     - worst setup
+   * - TT
+     - 0.70 V
+     - 25 °C
+     - power and drop
+   * - FF
+     - 0.77 V
+     - 0 °C
+     - worst hold
+
+Each corner uses the kit LVT and SLVT cell libraries of that corner and the
+single typical view of the SRAM. One set of RC rules serves all corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - View
+     - File
+     - Made by
+   * - Layout
+     - ``srs_toa.gds``
+     - The final DEF merged with the kit cell GDS by KLayout. The eight
+       SRAM instances are empty cells, because the kit has no SRAM layout.
+   * - Abstract
+     - ``srs_toa.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final layout, with
+       the pins of Pins and Supply pins
+   * - Netlist
+     - ``srs_toa.v``
+     - The final netlist of the layout with the stitched chains, including
+       the tap, fill and decap cells and without supply connections
+   * - Parasitics
+     - ``srs_toa.spef``
+     - Extraction of the routed layout
+   * - Timing models
+     - ``srs_toa_SS.lib``, ``srs_toa_TT.lib``, ``srs_toa_FF.lib``
+     - ``write_timing_model`` from the final layout and SPEF, one corner a
+       session, from the functional SDC without its ``set_driving_cell``
+       lines, so that the SoC driver is not counted twice. The insertion
+       delay of each clock is inside the arcs.
+   * - Constraints
+     - one SDC for each of ``func`` and ``shift``
+     - ``write_sdc`` of the mode's constraints, with the port budgets
+       resolved to fixed delays
+   * - Timing reports
+     - one for each mode and corner
+     - The final layout timed with the mode's constraints and the SPEF
+
+
+Open items
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Effect on the SoC
+   * - The kit gives the SRAM a typical timing view only, used at SS and FF
+       with the derate of Clocks, and a power model of its own.
+     - The SRAM read path, the SRAM power, the total power and the drop are
+       estimates.
+   * - The kit has no SRAM layout, so the GDS holds the SRAMs as empty cells,
+       and sign-off DRC and LVS took them as black boxes with their LEF pins.
+     - The SoC must bring in the SRAM layout and run DRC and LVS with it.
+   * - The SRAM clock pins arrive 47 to 62 ps (SS) and 27 to 33 ps (FF) after
+       the mean of their capture flops in run 04, where the clock tree was
+       meant to make them lead. Setup of the read path keeps about 470 ps and
+       every hold check passes.
+     - The fix will change the clock tree, and with it the views and the
+       figures of this note.
+   * - Sign-off DRC in run 04 ran on 52 of the 260 windows of the die, and
+       left unjudged 48,919 markers of 14 rules that stock blocks also break.
+     - A DRC of the SoC over the whole block GDS is the first complete one.
+   * - The kit has no LVS deck, so sign-off traced the metal to the cell pins
+       and extracted no device.
+     - An LVS of the SoC with device extraction is the first of its kind for
+       the block.
+   * - The kit has no antenna rules, and the abstract carries no antenna
+       figures.
+     - Nets that cross the block edge have no antenna check.
+   * - The power activity comes from a simulation without cell delays. The
+       drop is static, and current density in the grid is not checked.
+     - Glitch power, dynamic drop and electromigration are not in the figures.
+   * - Equivalence with the RTL was proved with ``scan_en`` at 0 only. The
+       chains were checked by tracing and by a shift simulation.
+     - No test patterns or fault coverage exist. Pattern generation is left to
+       the SoC.
+   * - Run 04 built the views from the functional SDC only, with no shift SDC
+       and no timing reports, and compared no view with a committed copy.
+     - The views of Hand-off views replace them at the next whole sign-off.
+   * - ``make views`` does not deliver the chain order.
+     - The SoC takes ``build/scan/chains.txt`` from ``make signoff``.
