@@ -395,8 +395,8 @@ During the shift the SoC must drive both clocks at that frequency with the
 window of Clocks, hold ``scan_en`` high and meet the shift budgets of Port
 timing on ``scan_in`` and ``scan_out``. The shift simulation of run 04 held
 both resets high and drove ``aclk`` from ``clk``. The flop order and the
-inversion count of each chain are written to ``build/scan/chains.txt`` by the
-scan chain check of ``make signoff``.
+inversion count of each chain are delivered with the views as
+``srs_toa_chains.txt``.
 
 
 Supply pins
@@ -444,8 +444,8 @@ those of the final layout of run 04.
      - x = 3.24 to 189.54
 
 The straps end inside the outline, so they cannot be joined by abutment at the
-block edge. The abstract leaves only V9 and the Pad layer free above them (see
-Routing over the block), so the SoC grid reaches them from above through V9.
+block edge. The SoC grid reaches them from above through V9, or on M8 and M9
+themselves (see Routing over the block).
 
 The specification allows a static drop of 3% of the supply on each rail. In
 run 04 ``VDD`` dropped 4.7 mV (0.67%) and ``VSS`` rose 4.3 mV (0.61%) at TT
@@ -459,13 +459,12 @@ Routing over the block
 ======================
 
 The block routes its signals on M1 to M7 and puts no signal wire on M8 or M9.
-Its abstract is written with ``write_abstract_lef -bloat_occupied_layers`` and
-obstructs every layer from M1 to M9 over the whole outline, from (0, 0) to
-(192.78, 128.52), as it does the threshold-voltage implant layers. The SoC
-therefore must not route any signal over the block on M1 to M9. The 17.4 um
-gaps between the strap pairs on M8 and M9 are empty in the GDS, but the
-abstract does not open them, and using them would need an abstract that does
-and a check of the SoC wires against the straps.
+Its abstract obstructs M1 to M7 and the threshold-voltage implant layers over
+the whole outline, from (0, 0) to (192.78, 128.52). M8 and M9 hold only the
+supply straps of Supply pins, which the abstract gives as pins and not as
+obstructions. The SoC may therefore route on M8 and M9 over the block in the
+17.4 um gaps between the strap pairs, at the layers' spacing to the straps,
+and must not route over it on M1 to M7.
 
 
 Power
@@ -560,12 +559,25 @@ single typical view of the SRAM. One set of RC rules serves all corners.
        lines, so that the SoC driver is not counted twice. The insertion
        delay of each clock is inside the arcs.
    * - Constraints
-     - one SDC for each of ``func`` and ``shift``
-     - ``write_sdc`` of the mode's constraints, with the port budgets
-       resolved to fixed delays
+     - ``srs_toa_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS, TT
+       and FF
+     - ``write_sdc`` of the mode's constraints on the final layout at that
+       corner, with each port budget turned into a fixed delay from the
+       clock pin. The delay adds the budget to the clock arrival at the
+       register nearest the mean arrival of its clock (late arrival for
+       ``-max``, early for ``-min``), and the file header names that register
+       and its arrivals. Clocks, uncertainty, derates, case analysis, the
+       reset bounds, the 4 fF loads and the ``BUFx2_ASAP7_75t_L`` drivers
+       are kept. No file is sourced
    * - Timing reports
-     - one for each mode and corner
-     - The final layout timed with the mode's constraints and the SPEF
+     - ``reports/MODE_CORNER_summary.rpt`` and ``_paths.rpt``
+     - The final netlist timed with the resolved SDC and the SPEF, one mode
+       and corner a session, with setup and hold by clock, path group and
+       kind of endpoint, and the worst paths
+   * - Scan chains
+     - ``srs_toa_chains.txt``
+     - The flop order and inversion count of each chain, traced on the
+       final layout
 
 
 Open items
@@ -584,12 +596,6 @@ Open items
    * - The kit has no SRAM layout, so the GDS holds the SRAMs as empty cells,
        and sign-off DRC and LVS took them as black boxes with their LEF pins.
      - The SoC must bring in the SRAM layout and run DRC and LVS with it.
-   * - The SRAM clock pins arrive 47 to 62 ps (SS) and 27 to 33 ps (FF) after
-       the mean of their capture flops in run 04, where the clock tree was
-       meant to make them lead. Setup of the read path keeps about 470 ps and
-       every hold check passes.
-     - The fix will change the clock tree, and with it the views and the
-       figures of this note.
    * - Sign-off DRC in run 04 ran on 52 of the 260 windows of the die, and
        left unjudged 48,919 markers of 14 rules that stock blocks also break.
      - A DRC of the SoC over the whole block GDS is the first complete one.
@@ -607,8 +613,7 @@ Open items
        chains were checked by tracing and by a shift simulation.
      - No test patterns or fault coverage exist. Pattern generation is left to
        the SoC.
-   * - Run 04 built the views from the functional SDC only, with no shift SDC
-       and no timing reports, and compared no view with a committed copy.
-     - The views of Hand-off views replace them at the next whole sign-off.
-   * - ``make views`` does not deliver the chain order.
-     - The SoC takes ``build/scan/chains.txt`` from ``make signoff``.
+   * - There is no timing model of the ``shift`` mode, and ``scan_en`` has
+       no arcs in the models.
+     - Shift timing at the SoC rests on the resolved ``shift`` SDC and the
+       flat netlist.
