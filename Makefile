@@ -30,7 +30,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan pdn place cts route eco final views signoff sim equiv early test clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final picture views signoff sim equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -83,6 +83,12 @@ $(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
 		-rd tech_file=$(PNR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(PNR)/6_final_gds.log 2>&1
 
 final: $(PNR)/6_final.gds
+
+# layout picture
+# The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
+picture: $(PNR)/6_final.gds flow/picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/layout.png \
+		-rd width=840 -rd height=560 -r flow/picture.py
 
 # hand-off views
 # Every mode and corner is timed in a session of its own. The constraints are first resolved on
