@@ -8,7 +8,8 @@ import numpy as np
 
 import gen_phasor_rom
 from channel import Ue, gain, received
-from gen_cases import largest_prime_below, nominal_recip
+from gen_cases import largest_prime_below, latency_words, nominal_recip
+from latency import formula_latency, group_latency
 from phasor import P12, P8
 from srs_toa_model import (ACCUMULATOR_BITS, ESTIMATE_BITS, HYPOTHESES, MAX_LENGTH, POWER_BITS, Block, Config,
                            Staging, buffer_words, decode_beats, despread, occasion_stream, rnd, run_group,
@@ -219,6 +220,37 @@ def check_r11():
     check("R11 edge flags and zero outer neighbour", not failures, ", ".join(failures))
 
 
+# group latency
+
+def latency_misses():
+    misses = []
+    for lanes in range(6, 11):
+        lengths = sorted(set(range(4 * lanes, 129)) | {203, 330, 511, 640, 777, 815, 816})
+        for length in lengths:
+            for ues in range(1, 9):
+                for queued in (False, True):
+                    for parity in (0, 1):
+                        schedule = group_latency(length, ues, queued, parity, lanes)
+                        formula = formula_latency(length, ues, queued, parity, lanes)
+                        if schedule != formula:
+                            misses.append(f"LANES={lanes} M={length} G={ues} {schedule} against {formula}")
+    return misses
+
+
+def check_latency():
+    misses = latency_misses()
+    check("latency formula equals the issue schedule for M >= 4 LANES", not misses,
+          "LANES 6 to 10, G 1 to 8, both starts and slot phases" + "".join(", " + m for m in misses[:3]))
+    figures = [formula_latency(816, 8, queued, parity) for queued in (False, True) for parity in (0, 1)]
+    check("latency at M = 816, G = 8", figures == [59067, 59068, 59055, 59054], " ".join(map(str, figures)))
+    waits = [group_latency(length, ues) - formula_latency(length, ues) for length, ues in ((12, 1), (22, 8), (27, 3))]
+    check("wait cycles below M = 4 LANES", all(wait > 0 for wait in waits), f"{waits} at (12, 1), (22, 8), (27, 3)")
+    early = [group_latency(816, 8, queued, parity, write_flag=False) for queued in (False, True) for parity in (0, 1)]
+    caught = [a != b for a, b in zip(early, figures)]
+    check("latency negative control with the step writer free one cycle early is caught", all(caught),
+          " ".join(map(str, early)))
+
+
 # generated cases
 
 CASE_NAMES = ("workload", "delays", "small", "odd", "edges", "fullscale", "ranking", "commit", "close")
@@ -251,12 +283,14 @@ def check_cases():
             samples = read_hex(folder / "samples.hex")
             block, staging = Block(), Staging()
             agree = replay(block, staging, folder / "config.hex", samples) == read_hex(folder / "expect.hex")
+            agree &= latency_words(block.armed) == read_hex(folder / "latency.hex")
             if (folder / "config_b.hex").exists() or name == "commit":
                 agree &= replay(block, staging, folder / "config_b.hex", samples) == read_hex(folder / "expect_b.hex")
-            check(f"tests/cases/{name} replays to its expected beats", agree and block.tag_errors == 0,
+                agree &= latency_words(block.armed) == read_hex(folder / "latency_b.hex")
+            check(f"tests/cases/{name} replays to its expected beats and latency", agree and block.tag_errors == 0,
                   f"{len(samples)} samples, {block.group} groups")
         except (OSError, ValueError, IndexError) as error:
-            check(f"tests/cases/{name} replays to its expected beats", False, str(error))
+            check(f"tests/cases/{name} replays to its expected beats and latency", False, str(error))
 
 
 def main():
@@ -268,6 +302,7 @@ def main():
     check_r1()
     check_r2()
     check_r11()
+    check_latency()
     check_cases()
     passed = sum(results)
     failed = len(results) - passed

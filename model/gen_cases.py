@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from channel import Ue, gain, received
+from latency import group_latency
 from srs_toa_model import HYPOTHESES, Block, Config, decode_beats, occasion_stream
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -291,6 +292,12 @@ def config_words(config):
     return [address << 32 | data for address, data in config.register_writes()]
 
 
+# from the last sample, then from the previous group's last beat, each at an even and an odd count of
+# unstalled cycles after the core reset
+def latency_words(config):
+    return [group_latency(config.length, config.ues, queued, parity) for queued in (False, True) for parity in (0, 1)]
+
+
 def describe(case, traces):
     config = case.config
     lines = [
@@ -306,6 +313,7 @@ def describe(case, traces):
         f"R = {config.recip}",
         f"w = {' '.join(str(w) for w in config.windows)}",
         f"n = {' '.join(str(n) for n in config.shifts)}",
+        f"latency = {' '.join(str(cycles) for cycles in latency_words(config))}",
     ]
     if case.second is not None:
         lines += [
@@ -354,9 +362,11 @@ def main():
         write_hex(folder / "config.hex", seed, config_words(case.config), 11)
         write_hex(folder / "samples.hex", seed, [tag << 32 | data for tag, data in stream], 11)
         write_hex(folder / "expect.hex", seed, beats, 16)
+        write_hex(folder / "latency.hex", seed, latency_words(case.config), 8)
         if case.second is not None:
             write_hex(folder / "config_b.hex", seed, config_words(case.second), 11)
             write_hex(folder / "expect_b.hex", seed, second_beats, 16)
+            write_hex(folder / "latency_b.hex", seed, latency_words(case.second), 8)
         (folder / "case.txt").write_text(describe(case, traces))
         print(f"wrote tests/cases/{case.name}: {len(stream)} samples, {len(beats) + len(second_beats)} beats")
     return 1 if failed else 0
