@@ -21,6 +21,11 @@ module srs_toa_tb;
   localparam int CONFIG_DEPTH = 64;
   localparam int SAMPLE_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 8192;
+  localparam int LATENCY_DEPTH = 5;
+  localparam int QUEUE_LEAD = 12;
+  localparam int START_UNCHECKED = 0;
+  localparam int START_IDLE = 1;
+  localparam int START_QUEUED = 2;
 
   logic clk = 1'b0;
   logic aclk = 1'b0;
@@ -145,6 +150,8 @@ module srs_toa_tb;
   bit watch_samples = 1'b0;
   bit sample_taken = 1'b0;
   int core_release_edges = 0;
+  int release_edge = 0;
+  int release_stalls = 0;
   bit beat_waiting = 1'b0;
   logic [63:0] waiting_data;
   logic waiting_last;
@@ -189,6 +196,10 @@ module srs_toa_tb;
       core_release_edges = 0;
     end else if (core_release_edges < 1000000) begin
       core_release_edges++;
+      if (core_release_edges == 1) begin
+        release_edge = cycle;
+        release_stalls = stall_cycles;
+      end
     end
 
     if (core_release_edges <= QUIET_EDGES) begin
@@ -329,9 +340,12 @@ module srs_toa_tb;
   logic [43:0] sample_mem [SAMPLE_DEPTH];
   logic [63:0] expect_a [EXPECT_DEPTH];
   logic [63:0] expect_b [EXPECT_DEPTH];
+  logic [31:0] latency_a [LATENCY_DEPTH];
+  logic [31:0] latency_b [LATENCY_DEPTH];
   string case_name = "";
   int case_length = 0;
   int case_ues [2];
+  int case_latency [2][4];
   int case_writes [2];
   int case_occasions = 0;
 
@@ -372,10 +386,14 @@ module srs_toa_tb;
     expect_b[0] = '1;
     $readmemh({folder, "config.hex"}, config_a);
     $readmemh({folder, "samples.hex"}, sample_mem);
+    latency_a[0] = '1;
+    latency_b[0] = '1;
     $readmemh({folder, "expect.hex"}, expect_a);
+    $readmemh({folder, "latency.hex"}, latency_a);
     if (with_second) begin
       $readmemh({folder, "config_b.hex"}, config_b);
       $readmemh({folder, "expect_b.hex"}, expect_b);
+      $readmemh({folder, "latency_b.hex"}, latency_b);
     end
     sets = with_second ? 2 : 1;
     sample_count = entry_count(64'(sample_mem[0]), SAMPLE_DEPTH, "samples.hex");
@@ -418,6 +436,12 @@ module srs_toa_tb;
       if (expect_count != case_occasions * 4 * case_ues[set]) begin
         fail($sformatf("case %s: %0d expected beats for %0d occasions of %0d UEs", name, expect_count, case_occasions, case_ues[set]));
       end
+      if (entry_count(64'(set == 0 ? latency_a[0] : latency_b[0]), LATENCY_DEPTH, set == 0 ? "latency.hex" : "latency_b.hex") != 4) begin
+        fail($sformatf("case %s: the latency file has no four entries", name));
+      end
+      for (int index = 0; index < 4; index++) begin
+        case_latency[set][index] = int'(set == 0 ? latency_a[1 + index] : latency_b[1 + index]);
+      end
     end
     $display("case %s: M %0d, G %0d, %0d occasions", name, case_length, case_ues[0], case_occasions);
   endtask
@@ -439,6 +463,11 @@ module srs_toa_tb;
     int first_beat_stalls [$];
     int end_edge = -1;
     int end_stalls = 0;
+    int latency [2][4];
+    int start_kind = START_UNCHECKED;
+    int start_edge = -1;
+    int start_stalls = 0;
+    int start_parity = 0;
 
     function int beat_total();
       return (chosen == 1) ? beats_second.size() : beats_first.size();
@@ -456,6 +485,58 @@ module srs_toa_tb;
   group_record pending [$];
   group_record finished [$];
   int next_group_number = 0;
+
+  // group latency, from the start edge to the last beat taken
+  int latency_checked [3];
+  int latency_first [3] = '{-1, -1, -1};
+
+  function automatic int unstalled_parity(int edge_number, int stalls);
+    return (edge_number - release_edge - (stalls - release_stalls)) & 1;
+  endfunction
+
+  function automatic void set_start(group_record group, int kind, int start_edge, int start_stalls);
+    group.start_kind = kind;
+    group.start_edge = start_edge;
+    group.start_stalls = start_stalls;
+    group.start_parity = unstalled_parity(start_edge, start_stalls);
+  endfunction
+
+  // an occasion completed well before the last UE of the group ahead waits for that group's last beat
+  function automatic void queue_next(group_record ahead);
+    group_record next;
+    if (pending.size() == 0) begin
+      return;
+    end
+    next = pending[0];
+    if (next.start_kind == START_UNCHECKED && ahead.first_beat_edge[$] - next.last_sample_edge >= QUEUE_LEAD) begin
+      set_start(next, START_QUEUED, ahead.end_edge, ahead.end_stalls);
+    end
+  endfunction
+
+  function automatic void check_latency(group_record group);
+    int expected;
+    int measured;
+    int stalled;
+    string start = "last sample";
+    if (group.start_kind == START_UNCHECKED) begin
+      latency_checked[START_UNCHECKED]++;
+      return;
+    end
+    if (group.start_kind == START_QUEUED) begin
+      start = "previous group's last beat";
+    end
+    expected = group.latency[group.chosen][2 * (group.start_kind - 1) + group.start_parity];
+    measured = group.end_edge - group.start_edge;
+    stalled = group.end_stalls - group.start_stalls;
+    if (measured != expected + stalled) begin
+      fail($sformatf("%s: last beat %0d cycles after its %s, expected %0d plus %0d stalled", group.name, measured, start,
+                     expected, stalled));
+    end
+    latency_checked[group.start_kind]++;
+    if (latency_first[group.start_kind] < 0) begin
+      latency_first[group.start_kind] = expected;
+    end
+  endfunction
 
   function automatic void accept_beat(logic [63:0] data, logic last);
     group_record group;
@@ -500,6 +581,8 @@ module srs_toa_tb;
       group.end_stalls = stall_cycles;
       void'(pending.pop_front());
       finished.push_back(group);
+      check_latency(group);
+      queue_next(group);
     end
   endfunction
 
@@ -594,6 +677,7 @@ module srs_toa_tb;
       end
       group.sets[option] = sets[option];
       group.counts[option] = counts[option];
+      group.latency[option] = case_latency[sets[option]];
       for (int beat = 0; beat < 4 * case_ues[sets[option]]; beat++) begin
         logic [63:0] word = expect_word(sets[option], 1 + occasion * 4 * case_ues[sets[option]] + beat);
         if (option == 0) begin
@@ -608,6 +692,9 @@ module srs_toa_tb;
     next_group_number = (next_group_number + 1) % 65536;
     group.last_sample_edge = last_edge;
     group.last_sample_stalls = stall_cycles;
+    if (pending.size() == 0) begin
+      set_start(group, START_IDLE, last_edge, stall_cycles);
+    end
     pending.push_back(group);
   endfunction
 
@@ -1050,6 +1137,8 @@ module srs_toa_tb;
     if (pending.size() != 0) begin
       fail($sformatf("%0d groups still expected at the end", pending.size()));
     end
+    $display("latency: %0d groups checked from the last sample, %0d from the previous group's last beat, %0d not checked",
+             latency_checked[START_IDLE], latency_checked[START_QUEUED], latency_checked[START_UNCHECKED]);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1173,6 +1262,11 @@ module srs_toa_tb;
     end
     $display("FIGURE ue_cycles %0d", ue_cycles);
     $display("FIGURE group_cycles %0d", group_cycles);
+    $display("FIGURE group_latency %0d", latency_first[START_IDLE]);
+    $display("FIGURE queued_latency %0d", latency_first[START_QUEUED]);
+    if (latency_checked[START_IDLE] == 0 || latency_checked[START_QUEUED] == 0) begin
+      fail("the latency of a group from idle or of a queued group was not checked");
+    end
     if (ue_cycles > UE_CYCLES_LIMIT) begin
       fail($sformatf("ue_cycles %0d exceeds %0d", ue_cycles, UE_CYCLES_LIMIT));
     end
