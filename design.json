@@ -36,6 +36,8 @@
     "plusargs": [
       "+test=workload",
       "+test=stall +seed=1",
+      "+test=stall +seed=2",
+      "+test=stall +seed=3",
       "+test=stall_directed",
       "+test=reset_core +seed=1",
       "+test=reset_axi +seed=1",

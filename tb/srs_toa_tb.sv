@@ -489,6 +489,7 @@ module srs_toa_tb;
   // group latency, from the start edge to the last beat taken
   int latency_checked [3];
   int latency_first [3] = '{-1, -1, -1};
+  int added_cycles = 0;
 
   function automatic int unstalled_parity(int edge_number, int stalls);
     return (edge_number - release_edge - (stalls - release_stalls)) & 1;
@@ -532,6 +533,7 @@ module srs_toa_tb;
       fail($sformatf("%s: last beat %0d cycles after its %s, expected %0d plus %0d stalled", group.name, measured, start,
                      expected, stalled));
     end
+    added_cycles += stalled;
     latency_checked[group.start_kind]++;
     if (latency_first[group.start_kind] < 0) begin
       latency_first[group.start_kind] = expected;
@@ -761,13 +763,13 @@ module srs_toa_tb;
     end
   endfunction
 
-  function automatic logic next_ready();
+  function automatic logic next_ready(int mode);
     stall_entry_t entry;
     // low in 10% of the cycles, in bursts of 8 cycles on average
-    if (ready_mode == 1) begin
+    if (mode == 1) begin
       return res_ready ? random_below(72) != 0 : random_below(8) == 0;
     end
-    if (ready_mode != 2) begin
+    if (mode != 2) begin
       return 1'b1;
     end
     if (stall_active) begin
@@ -789,9 +791,13 @@ module srs_toa_tb;
     return 1'b1;
   endfunction
 
+  // The mode is read at the edge, so a change that a run makes after the edge acts one cycle later in
+  // every simulator, and the random sequence does not depend on the order of the two processes.
   always @(clk_tick) begin
+    int mode;
+    mode = ready_mode;
     #(drive_ns);
-    res_ready = next_ready();
+    res_ready = next_ready(mode);
   end
 
   // samples
@@ -1275,6 +1281,17 @@ module srs_toa_tb;
     end
   endtask
 
+  // stalled cycles against the cycles that the groups gained
+  task automatic report_stalls(input string label, input int stalls_before, input int added_before);
+    int stalled = stall_cycles - stalls_before;
+    int added = added_cycles - added_before;
+    $display("FIGURE %s_stalled_cycles %0d", label, stalled);
+    $display("FIGURE %s_added_cycles %0d", label, added);
+    if (added != stalled) begin
+      fail($sformatf("%s: %0d stalled cycles, but the checked groups gained %0d", label, stalled, added));
+    end
+  endtask
+
   // workload
   task automatic run_workload();
     watchdog_limit = 400000;
@@ -1294,7 +1311,8 @@ module srs_toa_tb;
     int first;
     int low_before;
     int stalls_before;
-    watchdog_limit = 700000;
+    int added_before;
+    watchdog_limit = 720000;
     load_case("workload", 1'b0);
     program_set(0, 1'b1);
 
@@ -1313,6 +1331,7 @@ module srs_toa_tb;
     first = finished.size();
     low_before = ready_low_cycles;
     stalls_before = stall_cycles;
+    added_before = added_cycles;
     ready_mode = 1;
     stream_all(0);
     wait_groups(400000);
@@ -1326,12 +1345,36 @@ module srs_toa_tb;
     end
     $display("stall: res_ready low in %0d cycles, %0d of them with a beat waiting", ready_low_cycles - low_before,
              stall_cycles - stalls_before);
+    report_stalls("stall_long", stalls_before, added_before);
+
+    // short occasions with frequent beats, timed only by the latency
+    activity = "stall: M = 22, 10% random res_ready low";
+    load_case("close", 1'b0);
+    program_set(0, 1'b1);
+    settle();
+    low_before = ready_low_cycles;
+    stalls_before = stall_cycles;
+    added_before = added_cycles;
+    ready_mode = 1;
+    for (int index = 0; index < 24; index++) begin
+      stream_occasion(index % 2, 0);
+    end
+    wait_groups(100000);
+    ready_mode = 0;
+    if (latency_checked[START_UNCHECKED] != 0) begin
+      fail($sformatf("%0d groups left without a latency check", latency_checked[START_UNCHECKED]));
+    end
+    $display("stall: M = 22, res_ready low in %0d cycles, %0d of them with a beat waiting", ready_low_cycles - low_before,
+             stall_cycles - stalls_before);
+    report_stalls("stall_short", stalls_before, added_before);
   endtask
 
   // directed stalls
   task automatic run_stall_directed();
     int first;
     int lengths [5] = '{1, 2, 3, 100, 2000};
+    int stalls_before;
+    int added_before;
     watchdog_limit = 800000;
     load_case("workload", 1'b0);
     program_set(0, 1'b1);
@@ -1376,6 +1419,7 @@ module srs_toa_tb;
     end
     check_queued(2, 1, "stall_directed: group 2, turnaround stalls and a half swap stall");
     check_queued(3, 1, "stall_directed: group 3, turnaround stalls");
+    report_stalls("stall_directed_long", 0, 0);
 
     // with one UE per group every stall falls on a half swap
     activity = "stall_directed: M = 12";
@@ -1383,6 +1427,8 @@ module srs_toa_tb;
     load_case("small", 1'b0);
     program_set(0, 1'b1);
     first = finished.size();
+    stalls_before = stall_cycles;
+    added_before = added_cycles;
     for (int index = 0; index < 10; index++) begin
       plan_stall(first + 2 + index, 0, index % 2, lengths[index / 2]);
     end
@@ -1405,6 +1451,7 @@ module srs_toa_tb;
                                                stall_plan[index - first - 2].length, stall_plan[index - first - 2].offset));
     end
     drop_stall_plan();
+    report_stalls("stall_directed_short", stalls_before, added_before);
   endtask
 
   // rst_n alone
