@@ -30,7 +30,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan pdn place cts route final views signoff sim equiv early test clean FORCE
+.PHONY: all synth floorplan pdn place cts route final views signoff sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -148,6 +148,16 @@ sim: $(BUILD)/sim/files.f $(BUILD)/sim/runs.txt
 			&& echo "pass $$plusargs" || { echo "FAIL $$plusargs, see $(BUILD)/sim/$$name.log"; exit 1; }; \
 	done < $(BUILD)/sim/runs.txt
 
+# the SRAM model alone, in a directed access test
+SRAM_MODEL := sim/fakeram_256x64.sv
+
+sram_model: $(SRAM_MODEL) tb/fakeram_256x64_tb.sv
+	@mkdir -p $(BUILD)/sim
+	printf '%s\n' $^ > $(BUILD)/sim/sram_model.f
+	$(call simulate,$(BUILD)/sim/sram_model.f,fakeram_256x64_tb,$(SEED),,$(BUILD)/sim/sram_model.log) \
+		&& tail -n 1 $(BUILD)/sim/sram_model.log | grep -qx 'BENCH PASS' \
+		&& echo "pass sram_model" || { echo "FAIL sram_model, see $(BUILD)/sim/sram_model.log"; exit 1; }
+
 # equivalence of the placed netlist against the RTL
 $(PNR)/3_place.v: $(PNR)/3_place.odb
 
@@ -167,12 +177,13 @@ ci_step = $(1) > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $
 test:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci && touch $(BUILD)/ci/failed
 	@$(call ci_step,python3 model/check_model.py,model)
+	@$(call ci_step,$(MAKE) sram_model,sram_model)
 	@$(call ci_step,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(NUM_THREADS) --out $(BUILD)/signoff_ci,signoff_function)
 	@$(call ci_step,$(MAKE) place,flow_to_placement)
 	@$(call ci_step,$(MAKE) equiv,equivalence)
 	@$(call ci_step,$(MAKE) early,signoff_early)
 	@$(call ci_step,CHECK_STAGE=3_place $(call place_and_route,scripts/check_floorplan.tcl,$(PNR)/check_floorplan.log),floorplan)
-	@echo "$$(( 6 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
+	@echo "$$(( 7 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
 clean:

@@ -123,8 +123,11 @@ are those of ``model/check_model.py``.
      - A project model of the macro overwrites and gives undefined read
        data after an edge with the chip enable low. It is used in all
        simulations and in sign-off.
-     - All testbench runs. The cancellations in workload and limits clear
-       stored bits and stay bit-exact only with the overwrite model.
+     - SRAM model test (``make sram_model``): one word cleared among all
+       ones, 0x00FF over 0x0100, no write and an undefined read port with
+       the chip enable low. It fails on a model that ORs writes. The
+       cancellations in workload and limits clear stored bits and stay
+       bit-exact only with the overwrite model.
    * - R11
      - A peak at h = 0 or 31 has a neighbour at h = -1 or 32 that no lane
        correlates, and a fifth pass would raise the per-UE time to 8,192
