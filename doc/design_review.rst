@@ -114,7 +114,9 @@ are those of ``model/check_model.py``.
      - No change to the design. ``ue_cycles`` is the interval between the
        first beats of consecutive UEs, and ``group_cycles`` is reported and
        held to the 0.5 ms slot.
-     - Testbench run workload (both figures, both limits)
+     - Testbench run workload (both figures, both limits), and the exact
+       group latency (specification, section Group latency) in every run,
+       from the cases' latency files that the model writes
    * - R10
      - The kit's macro model ORs each write into the old word, so 0x00FF
        written over 0x0100 reads back 0x01FF in simulation while sign-off
