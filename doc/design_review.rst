@@ -114,7 +114,9 @@ are those of ``model/check_model.py``.
      - No change to the design. ``ue_cycles`` is the interval between the
        first beats of consecutive UEs, and ``group_cycles`` is reported and
        held to the 0.5 ms slot.
-     - Testbench run workload (both figures, both limits)
+     - Testbench run workload (both figures, both limits), and the exact
+       group latency (specification, section Group latency) in every run,
+       from the cases' latency files that the model writes
    * - R10
      - The kit's macro model ORs each write into the old word, so 0x00FF
        written over 0x0100 reads back 0x01FF in simulation while sign-off
@@ -123,8 +125,11 @@ are those of ``model/check_model.py``.
      - A project model of the macro overwrites and gives undefined read
        data after an edge with the chip enable low. It is used in all
        simulations and in sign-off.
-     - All testbench runs. The cancellations in workload and limits clear
-       stored bits and stay bit-exact only with the overwrite model.
+     - SRAM model test (``make sram_model``): one word cleared among all
+       ones, 0x00FF over 0x0100, no write and an undefined read port with
+       the chip enable low. It fails on a model that ORs writes. The
+       cancellations in workload and limits clear stored bits and stay
+       bit-exact only with the overwrite model.
    * - R11
      - A peak at h = 0 or 31 has a neighbour at h = -1 or 32 that no lane
        correlates, and a fifth pass would raise the per-UE time to 8,192
