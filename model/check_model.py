@@ -239,7 +239,7 @@ def latency_misses():
 
 def check_latency():
     misses = latency_misses()
-    check("latency formula equals the issue schedule for M >= 4 LANES", not misses,
+    check("latency formula equals the read schedule for M >= 4 LANES", not misses,
           "LANES 6 to 10, G 1 to 8, both starts and slot phases" + "".join(", " + m for m in misses[:3]))
     figures = [formula_latency(816, 8, queued, parity) for queued in (False, True) for parity in (0, 1)]
     check("latency at M = 816, G = 8", figures == [59067, 59068, 59055, 59054], " ".join(map(str, figures)))

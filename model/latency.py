@@ -28,8 +28,8 @@ def pass_cycles(length):
 
 
 @lru_cache(maxsize=None)
-def issue_span(length, ues, lanes=LANES, write_flag=True):
-    """Cycles from the first word read of a group to its last, by the sequencer's issue rules."""
+def read_span(length, ues, lanes=LANES, write_flag=True):
+    """Cycles from the first word read of a group to its last, by the sequencer's read rules."""
     odd = length % 2
     last_word = (length - 1) // 2
     last_k = length - 1
@@ -44,10 +44,10 @@ def issue_span(length, ues, lanes=LANES, write_flag=True):
     searching = subtract = False
     base = iteration = word = antenna = 0
     first_word = True
-    dump_age, issue_age = 16, 63
+    dump_age, read_age = 16, 63
     steps_free = 0
     order_valid = None
-    first_issue = None
+    first_read = None
     read_slot = False
 
     while True:
@@ -60,13 +60,13 @@ def issue_span(length, ues, lanes=LANES, write_flag=True):
             high_end = high_end or k_high in band_ends
             low_end = low_end or (low_valid and k_low in band_ends)
         spacing_ok = not (high_end and dump_age < lanes) and not (low_end and dump_age + 1 < lanes)
-        gap_ok = not (first_word and subtract and issue_age < gap(lanes))
+        gap_ok = not (first_word and subtract and read_age < gap(lanes))
         steps_ok = not (first_word and cycle < steps_free)
-        issue = state == "stream" and not read_slot and spacing_ok and gap_ok and steps_ok
+        read_now = state == "stream" and not read_slot and spacing_ok and gap_ok and steps_ok
 
-        if issue:
-            if first_issue is None:
-                first_issue = cycle
+        if read_now:
+            if first_read is None:
+                first_read = cycle
             if first_word:
                 # the next pass's steps are written from this read on
                 steps_free = cycle + 1 + 6 + 1 + lanes + busy_after
@@ -74,7 +74,7 @@ def issue_span(length, ues, lanes=LANES, write_flag=True):
                 dump_age = 0 if low_end else 1
             elif dump_age != 16:
                 dump_age += 1
-            issue_age = 1
+            read_age = 1
             first_word = False
             if not last_now:
                 word += 1
@@ -93,12 +93,12 @@ def issue_span(length, ues, lanes=LANES, write_flag=True):
                 elif iteration + 1 < ues:
                     base, iteration, subtract = 0, iteration + 1, True
                 else:
-                    return cycle - first_issue
+                    return cycle - first_read
         else:
             if dump_age != 16:
                 dump_age += 1
-            if issue_age != 63:
-                issue_age += 1
+            if read_age != 63:
+                read_age += 1
             if state == "rank" and cycle == order_valid:
                 # steps of the first search pass, then the state machine returns to the stream
                 state = "stream"
@@ -122,7 +122,7 @@ def group_latency(length, ues, queued=False, parity=0, lanes=LANES, write_flag=T
     read_slot = (parity + queued) % 2
     steps_done = lanes + 5 + write_flag
     first_read = steps_done + (steps_done + read_slot) % 2
-    latency = (first_read + issue_span(length, ues, lanes, write_flag) + START_AND_END_CYCLES
+    latency = (first_read + read_span(length, ues, lanes, write_flag) + START_AND_END_CYCLES
                + (HYPOTHESES - 1) % lanes - length % 2)
     return latency - QUEUED_SAVING if queued else latency
 
