@@ -61,9 +61,11 @@ are those of ``model/check_model.py``.
      - The stall gates only the working half. The slot is a toggle that
        advances in unstalled cycles, and a two-word capture buffer takes
        each read whether stalled or not.
-     - Testbench runs stall (10% random) and stall_directed (1, 2, 3, 100
-       and 2,000 cycles in each slot phase, at a pass end, in the
-       turnaround and at the half swap)
+     - Testbench runs stall at seeds 1, 2 and 3 (10% random, each on the
+       M = 816 workload and on 24 occasions of M = 22) and stall_directed
+       (1, 2, 3, 100 and 2,000 cycles in each slot phase, at a pass end, in
+       the turnaround and at the half swap), all held to the exact group
+       latency
    * - R5
      - After one group the core's done toggle is 1. ``rst_n`` alone cleared
        it, the AXI side saw an edge and raised ``irq`` for a group that never
