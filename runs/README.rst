@@ -80,7 +80,6 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,547
      - 54,480
-
    * - `05 <05_mutant_answers.rst>`_
      - 8f905ff
      - function checks only (bench, coverage, mutants, gatesim), PASS
@@ -90,6 +89,16 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - as 04
      - as 04
      - as 04
+     - 54,480
+   * - `06 <06_closure.rst>`_
+     - 54af36d
+     - whole sign-off, SIGNOFF PASS (SRAM clock spine, ECO stage)
+     - +40.0
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 8,366
      - 54,480
 
 Cells are the synthesized netlist's (54,480 is the sign-off command's count of the same netlist, 54,488 the

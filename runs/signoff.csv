@@ -1,16 +1,26 @@
 name,figure,value
 srs_toa,bench_group_cycles,116490
+srs_toa,bench_group_latency,59068
+srs_toa,bench_queued_latency,59054
+srs_toa,bench_stall_directed_long_added_cycles,6319
+srs_toa,bench_stall_directed_long_stalled_cycles,6319
+srs_toa,bench_stall_directed_short_added_cycles,4215
+srs_toa,bench_stall_directed_short_stalled_cycles,4215
+srs_toa,bench_stall_long_added_cycles,56
+srs_toa,bench_stall_long_stalled_cycles,56
+srs_toa,bench_stall_short_added_cycles,218
+srs_toa,bench_stall_short_stalled_cycles,218
 srs_toa,bench_ue_cycles,6550
-srs_toa,cell_area_um2,8547.18
+srs_toa,cell_area_um2,8365.61
 srs_toa,core_area_um2,23138.5
 srs_toa,die_area_um2,24776.1
 srs_toa,excepted_endpoints,508
 srs_toa,exceptions,10
-srs_toa,hold_slack_ns,0.006834
+srs_toa,hold_slack_ns,0.007125
 srs_toa,max_delays_ns,13
 srs_toa,period_ns,1
-srs_toa,power_mw,55.5524
-srs_toa,setup_slack_ns,0.031884
+srs_toa,power_mw,55.546
+srs_toa,setup_slack_ns,0.03996
 srs_toa,synth_cells,54480
 srs_toa,timed_endpoints,33162
-srs_toa,wire_length_um,313089
+srs_toa,wire_length_um,306253

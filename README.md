@@ -1,5 +1,7 @@
 # srs_toa
 
+Release 1.0.
+
 `srs_toa` estimates the time of arrival of up to eight UEs that share one comb of an NR positioning
 SRS occasion, for a positioning base-station receiver. It despreads the comb subcarriers of two
 antennas by the group's Zadoff-Chu sequence, stores them in one half of a buffer of eight 256x64
@@ -10,59 +12,87 @@ synchronous 500 MHz AXI4-Lite control port and full scan.
 
 ![Routed layout](doc/layout.png)
 
-The routed block: SRAMs in two rows on the west side around their pin channels, the lanes, detect
-and result in the east part of the core.
+The routed block, signal layers M2 to M5 (`make picture`): the SRAMs in two rows on the west side with
+their pin channels, the sample band between the rows, and the lanes, detect and result in the east part.
 
 ## Targets and results
 
-All figures come from the whole sign-off of commit 0f06014 (run 04 in `runs/`), which ended in
-**SIGNOFF PASS**, with the project's own checks of the same run, unless the row says otherwise. The
-RTL is frozen at commit 3b2ac1e and the outline at 761fe93.
+Every figure comes from run 06, the whole sign-off of commit 54af36d, which ended in **SIGNOFF PASS**,
+and from the project's own checks of the same run, unless the row says otherwise. The RTL is frozen at
+commit 3b2ac1e and the outline at 761fe93. Figures that involve the SRAM rest on its typical-only timing
+and power views and are estimates.
 
 | Target | Required | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock `clk`, SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | 1.0 GHz | setup slack +31.9 ps (func, SS) | met |
-| Hold, 8 ps uncertainty | met at SS and FF | +6.8 ps (FF, both modes) | met |
-| AXI clock `aclk`, divided and synchronous | 500 MHz | included in the slack above; `aclk` crossing registers 6.1 ps (SS) and 5.0 ps (FF) before `clk`, limit 30 ps | met |
-| Scan shift | 100 MHz | setup slack +4,595 ps (shift, SS) | met |
+| Core clock `clk`, SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV | 1.0 GHz | setup slack +40.0 ps (func, SS) | met |
+| Hold, 8 ps uncertainty | met at SS and FF | +7.1 ps (FF, both modes), +21.7 ps (SS) | met |
+| AXI clock `aclk`, divided and synchronous | 500 MHz | in the slack above; `aclk` crossing registers 0.3 ps (SS) and 0.6 ps (FF) after `clk`, limit 30 ps | met |
+| Scan shift | 100 MHz | setup slack +4,655 ps (shift, SS) | met |
 | Modes | func and shift, full scan in 8 chains, clock gating | 8 chains of 985 flops, shift simulation passes; 97.8% of 7,888 flops clock gated | met |
-| Port budgets | 450 ps `smp_`, 400 ps `res_`, 1.0 ns `s_axi_` and `irq` | sign-off `sdc`, `slack` and `clocks` checks pass; port skew 13 ps | met |
-| Outline | 3:2 from 56% at the start, 2 um SRAM halos | die 192.78 x 128.52 um, core 186.30 x 124.20 um, 55.4% at the start, 61.6% routed | met, frozen |
+| Port budgets | 450 ps `smp_`, 400 ps `res_`, 1.0 ns `s_axi_` and `irq` | sign-off `sdc`, `slack` and `clocks` checks pass; port skew 11 ps | met |
+| Outline | 3:2 from 56% at the start, 2 um SRAM halos | die 192.78 x 128.52 um (24,776 um2, the die-area goal), core 186.30 x 124.20 um, 55.4% at the start, 60.8% routed | met, frozen |
 | Routing layers | signal M1 to M7, M8 and M9 power only | no wire on M8 or M9 | met |
-| Static IR drop, 2 mW per SRAM | at most 3% per rail | 0.67% (4.7 mV) at 55.6 mW (TT, workload) | met |
-| Vt mix | SLVT at most 28% of cells | 4.5% | met |
+| Static IR drop, 2 mW per SRAM | at most 3% per rail | 0.65% (4.5 mV) on VDD, 0.61% on VSS, at 55.5 mW (TT, workload) | met |
+| Vt mix | SLVT at most 28% of cells | 5.2% | met |
 | Loop turnaround | at most 32 cycles | 24 cycles at `LANES` = 8, measured in RTL simulation; an RTL assertion holds every pass to 32 | met |
 | Throughput per UE, M = 816 | 6,560 cycles | `ue_cycles` 6,550 | met |
-| Group time | well inside the 0.5 ms slot (500,000 cycles) | `group_cycles` 116,490, with the next occasion queued behind a group | met |
-| Stall | each stalled cycle adds exactly one, results bit-exact | stall and stall_directed runs pass | met |
-| Results | bit-exact against the model | all ten testbench runs pass; gate-level runs pass on both netlists | met |
-| Size | about 50,000 cells plus eight SRAMs | 54,480 cells at `LANES` = 8 (nearest of 6 to 10 that meets throughput) | met |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.9% and 99.8%; 29 of 30 and 17 of 20 in run 04, 30 of 30 and 19 of 20 with the `close` case (run 05) | met |
+| Group time | well inside the 0.5 ms slot (500,000 cycles) | exact group latency 59,068 cycles from the last sample, 59,054 queued; `group_cycles` 116,490 with the next occasion queued | met |
+| Stall | each stalled cycle adds exactly one, results bit-exact | every stalled cycle added one in all runs: 34 to 85 (M = 816) and 172 to 292 (M = 22) at 10% random, seeds 1 to 3; 6,319 and 4,215 directed | met |
+| Results | bit-exact against the model | all twelve testbench runs pass; gate-level runs pass on both netlists | met |
+| Size | about 50,000 cells plus eight SRAMs | 54,480 cells at `LANES` = 8, the nearest of 6 to 10 that meets throughput | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.8%; 30 of 30 and 20 of 20 | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met |
 
 The `cells` setting of the sign-off limits (100,000) is a ceiling on synthesis, not the planned size
-(specification, section Passes and throughput). Figures that involve the SRAM rest on its typical-only timing model and are estimates.
-The four mutants that survived run 04 were answered by a new test case (`close`, commit 24e0145). One
-control mutant (95, a step-write handshake in the sequencer) still survives: it makes every group end two
-to six cycles earlier with bit-identical results, and the specification fixes no exact latency that a
-test could hold it to (`tb/README.rst`).
+(specification, section Passes and throughput).
 
-## Layout of the repository
+## Closed and open
 
-| Folder | Contents |
+Closed in this release: the SRAMs are clocked from a spine of their own ahead of their launch
+registers, which took the hold buffers from 6,228 to 4,235 (`runs/06_closure.rst`); a post-route ECO
+stage runs on every build; every testbench run holds each group to its exact latency, which catches
+the last control mutant; the project's SRAM model has a directed access test; and the hand-off views
+are compared with committed copies by the sign-off.
+
+Open, none of them a miss of a target:
+
+- The SRAM figures (read path, power, drop) rest on the kit's typical-only views, and the GDS holds the
+  SRAMs as empty cells, so DRC and LVS took them as black boxes.
+- The DRC deck covers 52 of the die's 260 windows, LVS traces metal without extracting devices, and the
+  kit has no antenna rules.
+- The SRAMs lead their launch registers by 16 to 19 ps at the fast corner, short of the 35 ps that the
+  clock tree script aims at, because the clock port sits at the south edge. 69 hold buffers remain at
+  SRAM inputs.
+- Equivalence and the RTL check compare with `scan_en` at 0 only, and 1,093 of 24,374 compare points
+  rest on random simulation.
+- The exact group latency is fitted to the frozen RTL (three depths measured in RTL simulation), and
+  groups whose occasion ends while the previous group is finishing are not held to it (`tb/README.rst`).
+- There is no timing model of the `shift` mode.
+
+## Hand-off views
+
+`make views` builds the views from the finished layout into `build/views/`:
+
+| View | Files |
 | --- | --- |
-| `rtl/` | SystemVerilog, one module per file; `phasor12_rom.sv` and `phasor8_rom.sv` are generated by `model/gen_phasor_rom.py` |
-| `sim/` | simulation models of the SRAM macro and the clock-gate cell for the project's own simulations |
-| `model/` | bit-exact reference model, physical channel stimulus, case generator and self-checks |
-| `tests/cases/` | generated test vectors (configuration, samples, expected result beats) |
-| `tb/` | top-level testbench, four-state reset check, scan shift bench |
-| `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, finishing and hand-off views, one script a stage |
-| `scripts/` | the project's own checks: floorplan, Vt share, clock gating, clock balance, scan chains |
-| `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
-| `runs/` | run table and the records of the runs that decided something |
-| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+| Layout | `srs_toa.gds` |
+| Abstract | `srs_toa.lef`, M1 to M7 obstructed, supply straps on M8 and M9 |
+| Netlist and parasitics | `srs_toa.v`, `srs_toa.spef` |
+| Timing models | `srs_toa_SS.lib`, `srs_toa_TT.lib`, `srs_toa_FF.lib`, one corner a session |
+| Constraints | `srs_toa_func_SS.sdc` and so on, both modes at each corner, port budgets as fixed delays |
+| Timing reports | `reports/MODE_CORNER_summary.rpt` and `_paths.rpt` |
+| Scan chains | `srs_toa_chains.txt` |
+
+The LEF and the three timing models are committed under `views/` and the sign-off compares them with
+the ones just built. `doc/integration.rst` is the reference for the integrator.
+
+## Tools needed
+
+- the `signoff` command, which is the project's sign-off: only SIGNOFF PASS signs the block off;
+- the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`;
+- OpenROAD (the project's checks can run in it), KLayout (GDS merge and the layout picture), Verilator;
+- the ASAP7 platform of OpenROAD-flow-scripts, found through `FLOW_HOME` (default `/opt/orfs/flow`);
+- Python 3 with NumPy for the model.
 
 ## Building and testing
 
@@ -71,26 +101,35 @@ The test command, which CI runs on a clean checkout through `.ci/run`:
     make test
 
 It runs the model's self-checks, the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks, synthesis and the flow through placement, equivalence of the placed netlist with the
-RTL, the early sign-off on the placed layout, and the floorplan and scan check. It ends with a line
-`N passed, N failed`.
-
-Other targets:
+`mutants` checks, the SRAM model test, synthesis and the flow through placement, equivalence of the
+placed netlist with the RTL, the early sign-off on the placed layout, and the floorplan and scan check.
+It ends with a line `N passed, N failed`.
 
 | Target | Result |
 | --- | --- |
-| `make` or `make final` | synthesis, floorplan, power grid, placement with scan, clock tree, routing, finishing and the GDS, in `build/` |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC |
-| `make signoff` | the whole sign-off, then the project's own checks |
-| `make sim` | every testbench run in the project's simulator |
+| `make` or `make final` | synthesis, floorplan, power grid, placement with scan, clock tree, routing, ECO, finishing and the GDS, in `build/` |
+| `make views` | the hand-off views in `build/views/`, and the committed copies in `views/` |
+| `make signoff` | the views, the whole sign-off, then the project's own checks |
+| `make sim`, `make sram_model` | every testbench run in the project's simulator, the SRAM model test |
 | `make equiv`, `make early` | equivalence of the placed netlist, early sign-off of the placed layout |
+| `make picture` | `doc/layout.png` from the GDS |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
 
-## Tools needed
+## Layout of the repository
 
-- the `signoff` command, which is the project's sign-off: only SIGNOFF PASS signs the block off;
-- the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`;
-- OpenROAD (pictures, the project's checks), KLayout (GDS merge), Verilator, Yosys with `read_slang`;
-- the ASAP7 platform of OpenROAD-flow-scripts, found through `FLOW_HOME` (default `/opt/orfs/flow`);
-- Python 3 with NumPy for the model.
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog, one module per file; `phasor12_rom.sv` and `phasor8_rom.sv` are generated by `model/gen_phasor_rom.py` |
+| `sim/` | simulation models of the SRAM macro and the clock-gate cell for the project's own simulations |
+| `model/` | bit-exact reference model, group latency, physical channel stimulus, case generator and self-checks |
+| `tests/cases/` | generated test vectors (configuration, samples, expected result beats and latencies) |
+| `tb/` | top-level testbench, SRAM model test, four-state reset check, scan shift bench |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, hand-off views and picture, one script a stage |
+| `scripts/` | the project's own checks and reports: floorplan, Vt share, clock gating, clock balance, scan chains, hold buffers |
+| `signoff/` | sign-off configuration, the locked limits and the list of open items |
+| `views/` | committed abstract and timing models, written by `make views` |
+| `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
+| `runs/` | run table and the records of the runs that decided something |
+| `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
