@@ -10,7 +10,7 @@ registers are specified in srs_toa interface and srs_toa specification. The
 outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
 
 Measured figures in this note come from run 06, the whole sign-off of commit
-54af36d, which passed. Each table or sentence that gives one names the run.
+54af36d, which passed.
 
 
 Pins
@@ -573,7 +573,9 @@ single typical view of the SRAM. One set of RC rules serves all corners.
      - ``reports/MODE_CORNER_summary.rpt`` and ``_paths.rpt``
      - The final netlist timed with the resolved SDC and the SPEF, one mode
        and corner a session, with setup and hold by clock, path group and
-       kind of endpoint, and the worst paths
+       kind of endpoint, and the worst paths. ``reports/models.rpt`` reads
+       the three timing models back and checks that each corner carries its
+       own clock-to-output and minimum period
    * - Scan chains
      - ``srs_toa_chains.txt``
      - The flop order and inversion count of each chain, traced on the

@@ -92,10 +92,11 @@ if {abs($difference) > 30} {
 
 # macro clock spine
 # The macros should lead the registers that launch into their inputs by sram_clock_lead at
-# the fast corner, where hold binds, because a macro input needs its data 50 ps after the
-# clock edge (a fixed figure of the macro model) plus 8 ps of uncertainty. The read delay of
-# 218 ps keeps the read path's hold, and setup has more than 400 ps at both ends of the
-# macro, so the lead costs no binding margin.
+# the fast corner, where hold binds. A macro input needs its data 50 ps after the clock edge
+# (a fixed figure of the macro model) plus 8 ps of uncertainty, so the aim covers every
+# launch path of 23 ps or more without hold buffers. The read delay of 218 ps keeps the read
+# path's hold, and setup has more than 450 ps at both ends of the macro, so the lead costs
+# no binding margin.
 # The leaves near the macros arrive with the registers, so the macros get a spine of their
 # own from the clock port, ahead of the delay that balances aclk, through a trunk buffer
 # and one buffer a pair. The port sits under the lanes at the south edge, and even a tap at

@@ -16,4 +16,13 @@ close $file
 open_layout $corner
 read_sdc $views/logs/${design}_model_$corner.sdc
 write_timing_model -library_name ${design}_$corner $view
+
+# the writer's own comment lines are left out, so the model holds only its data
+set file [open $view]
+set text [read $file]
+close $file
+regsub -all -line {^[ \t]*/\*.*\*/[ \t]*\n} $text {} text
+set file [open $view w]
+puts -nonewline $file $text
+close $file
 stamp_view $view "/* $design at $corner, func mode, written by make views from the finished layout */"

@@ -45,7 +45,7 @@ foreach line $lines {
 # Each budget counts from the arrival of its clock at a reference register, which only the
 # layout gives. That arrival, less the source latency that the timer adds back, is folded into
 # each delay, so the file holds delays from the clock edge at the pin and needs neither the
-# layout nor the helper that picked the register. As in sign-off, a -max delay takes the late
+# layout nor the procedure that picked the register. As in sign-off, a -max delay takes the late
 # arrival and a -min delay the early one, for outputs as for inputs.
 set body {}
 set references {}

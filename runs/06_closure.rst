@@ -68,7 +68,7 @@ Hold buffers
 ------------
 
 Counted by ``scripts/report_hold_buffers.tcl`` on the final layouts. Each chain of hold buffers is
-classed by the first pin that it reaches, power is at TT with the default activity.
+classed by the first pin that it reaches. Power is at TT with the default activity.
 
 .. list-table::
    :header-rows: 1

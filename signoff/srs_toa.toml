@@ -19,7 +19,8 @@ name = "shift"
 sdc = ["constraints/srs_toa_shift.sdc"]
 
 # Ports that the locked limits leave open: clocks, resets and scan in functional operation, and
-# every port while shifting. The scan ports get 40% of the shift period.
+# every port while shifting. The scan ports get 40% of the shift period. The shift rows are the
+# least that the sign-off asks, and the shift SDC keeps the functional budgets on the other ports.
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -30,14 +30,14 @@ and power views and are estimates.
 | Scan shift | 100 MHz | setup slack +4,655 ps (shift, SS) | met |
 | Modes | func and shift, full scan in 8 chains, clock gating | 8 chains of 985 flops, shift simulation passes; 97.8% of 7,888 flops clock gated | met |
 | Port budgets | 450 ps `smp_`, 400 ps `res_`, 1.0 ns `s_axi_` and `irq` | sign-off `sdc`, `slack` and `clocks` checks pass; port skew 11 ps | met |
-| Outline | 3:2 from 56% at the start, 2 um SRAM halos | die 192.78 x 128.52 um (24,776 um2, the die-area goal), core 186.30 x 124.20 um, 55.4% at the start, 60.8% routed | met, frozen |
+| Outline | 3:2 from 56% at the start, 2 um SRAM halos | die 192.78 x 128.52 um (24,776 um2, the die-area goal), core 186.30 x 124.20 um, 55.4% at the start (floorplan of 761fe93), 60.8% routed | met, frozen |
 | Routing layers | signal M1 to M7, M8 and M9 power only | no wire on M8 or M9 | met |
-| Static IR drop, 2 mW per SRAM | at most 3% per rail | 0.65% (4.5 mV) on VDD, 0.61% on VSS, at 55.5 mW (TT, workload) | met |
+| Static IR drop, 2 mW per SRAM | at most 3% per rail | 0.65% (4.5 mV) on VDD, 0.61% on VSS, at 55.55 mW (TT, workload) | met |
 | Vt mix | SLVT at most 28% of cells | 5.2% | met |
-| Loop turnaround | at most 32 cycles | 24 cycles at `LANES` = 8, measured in RTL simulation; an RTL assertion holds every pass to 32 | met |
+| Loop turnaround | at most 32 cycles | an RTL assertion holds every pass of every testbench run to 32 cycles (24 at `LANES` = 8 in RTL simulation at the freeze, 3b2ac1e) | met |
 | Throughput per UE, M = 816 | 6,560 cycles | `ue_cycles` 6,550 | met |
 | Group time | well inside the 0.5 ms slot (500,000 cycles) | exact group latency 59,068 cycles from the last sample, 59,054 queued; `group_cycles` 116,490 with the next occasion queued | met |
-| Stall | each stalled cycle adds exactly one, results bit-exact | every stalled cycle added one in all runs: 34 to 85 (M = 816) and 172 to 292 (M = 22) at 10% random, seeds 1 to 3; 6,319 and 4,215 directed | met |
+| Stall | each stalled cycle adds exactly one, results bit-exact | every stalled cycle added one in every run, 56 (M = 816) and 218 (M = 22) at 10% random with seed 1, 6,319 and 4,215 directed; seeds 2 and 3 give 85 and 34, 172 and 292 (commit 8478e5c) | met |
 | Results | bit-exact against the model | all twelve testbench runs pass; gate-level runs pass on both netlists | met |
 | Size | about 50,000 cells plus eight SRAMs | 54,480 cells at `LANES` = 8, the nearest of 6 to 10 that meets throughput | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.8%; 30 of 30 and 20 of 20 | met |
@@ -48,11 +48,15 @@ The `cells` setting of the sign-off limits (100,000) is a ceiling on synthesis, 
 
 ## Closed and open
 
-Closed in this release: the SRAMs are clocked from a spine of their own ahead of their launch
-registers, which took the hold buffers from 6,228 to 4,235 (`runs/06_closure.rst`); a post-route ECO
-stage runs on every build; every testbench run holds each group to its exact latency, which catches
-the last control mutant; the project's SRAM model has a directed access test; and the hand-off views
-are compared with committed copies by the sign-off.
+Closed in this release, with the figures of run 06:
+
+- The SRAMs are clocked from a spine of their own ahead of their launch registers. With the narrower
+  hold repair this took the hold buffers from 6,228 (run 04) to 4,235 (run record Closure at the frozen
+  outline).
+- A post-route ECO stage runs on every build.
+- Every testbench run holds each group to its exact latency, which catches the last control mutant.
+- The project's SRAM model has a directed access test.
+- The hand-off views are compared with committed copies by the sign-off.
 
 Open, none of them a miss of a target:
 
@@ -63,10 +67,11 @@ Open, none of them a miss of a target:
 - The SRAMs lead their launch registers by 16 to 19 ps at the fast corner, short of the 35 ps that the
   clock tree script aims at, because the clock port sits at the south edge. 69 hold buffers remain at
   SRAM inputs.
-- Equivalence and the RTL check compare with `scan_en` at 0 only, and 1,093 of 24,374 compare points
-  rest on random simulation.
+- Equivalence and the sign-off RTL check compare with `scan_en` at 0 only. In the RTL check of run 06,
+  1,093 of 24,374 compare points rest on random simulation.
 - The exact group latency is fitted to the frozen RTL (three depths measured in RTL simulation), and
-  groups whose occasion ends while the previous group is finishing are not held to it (`tb/README.rst`).
+  groups whose occasion ends while the previous group is finishing are not held to it (testbench notes,
+  section Placing the stalls).
 - There is no timing model of the `shift` mode.
 
 ## Hand-off views
@@ -80,18 +85,19 @@ Open, none of them a miss of a target:
 | Netlist and parasitics | `srs_toa.v`, `srs_toa.spef` |
 | Timing models | `srs_toa_SS.lib`, `srs_toa_TT.lib`, `srs_toa_FF.lib`, one corner a session |
 | Constraints | `srs_toa_func_SS.sdc` and so on, both modes at each corner, port budgets as fixed delays |
-| Timing reports | `reports/MODE_CORNER_summary.rpt` and `_paths.rpt` |
+| Timing reports | `reports/MODE_CORNER_summary.rpt` and `_paths.rpt`, and `reports/models.rpt`, the corner check of the models |
 | Scan chains | `srs_toa_chains.txt` |
 
 The LEF and the three timing models are committed under `views/` and the sign-off compares them with
-the ones just built. `doc/integration.rst` is the reference for the integrator.
+the ones just built. The integration notes (`doc/integration.rst`) are the reference for the integrator.
 
 ## Tools needed
 
-- the `signoff` command, which is the project's sign-off: only SIGNOFF PASS signs the block off;
-- the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`;
-- OpenROAD (the project's checks can run in it), KLayout (GDS merge and the layout picture), Verilator;
-- the ASAP7 platform of OpenROAD-flow-scripts, found through `FLOW_HOME` (default `/opt/orfs/flow`);
+- The `signoff` command, which is the project's sign-off. Only SIGNOFF PASS signs the block off.
+- The synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
+- OpenROAD, in which the project's checks can also run, KLayout for the GDS merge and the layout
+  picture, and Verilator.
+- The ASAP7 platform of OpenROAD-flow-scripts, found through `FLOW_HOME` (default `/opt/orfs/flow`).
 - Python 3 with NumPy for the model.
 
 ## Building and testing
@@ -107,7 +113,8 @@ It ends with a line `N passed, N failed`.
 
 | Target | Result |
 | --- | --- |
-| `make` or `make final` | synthesis, floorplan, power grid, placement with scan, clock tree, routing, ECO, finishing and the GDS, in `build/` |
+| `make final` | synthesis, floorplan, power grid, placement with scan, clock tree, routing, ECO, finishing and the GDS, in `build/` |
+| `make` | `make final` and `make views` |
 | `make views` | the hand-off views in `build/views/`, and the committed copies in `views/` |
 | `make signoff` | the views, the whole sign-off, then the project's own checks |
 | `make sim`, `make sram_model` | every testbench run in the project's simulator, the SRAM model test |
@@ -127,7 +134,7 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 | `tb/` | top-level testbench, SRAM model test, four-state reset check, scan shift bench |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, hand-off views and picture, one script a stage |
-| `scripts/` | the project's own checks and reports: floorplan, Vt share, clock gating, clock balance, scan chains, hold buffers |
+| `scripts/` | the project's own checks (floorplan, Vt share, clock gating, clock balance, scan chains) and the hold buffer report |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `views/` | committed abstract and timing models, written by `make views` |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
