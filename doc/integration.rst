@@ -9,8 +9,8 @@ AXI4-Lite slave on ``aclk`` at 500 MHz, a clock that the SoC divides from
 registers are specified in srs_toa interface and srs_toa specification. The
 outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
 
-Measured figures in this note come from run 06, the whole sign-off of commit
-54af36d, which passed.
+Measured figures in this note come from run 07, the release sign-off of
+commit 0e77fb3, which passed with the release bars.
 
 
 Pins
@@ -21,7 +21,7 @@ south-west corner of the die in the R0 orientation, so a west or east pin is
 given by y and a north or south pin by x. Every signal pin is a rectangle
 0.024 um wide that reaches 0.192 um into the die. Bit 0 of each bus is at the
 low end of its range, and the pins of a bus are evenly spaced. The positions
-are those of the final layout of run 06.
+are those of the final layout of run 07.
 
 .. list-table::
    :header-rows: 1
@@ -260,7 +260,7 @@ The ``clk`` tree is rooted at the south pin and the ``aclk`` tree at the north
 pin. The mean insertion delay from the pin to the registers gives the edge
 against which the port budgets count.
 
-.. list-table:: Mean clock arrival at the registers, run 06
+.. list-table:: Mean clock arrival at the registers, run 07
    :header-rows: 1
    :widths: 20 20 20 20
 
@@ -346,7 +346,7 @@ with no delay at all still meets hold. The budgets were met with a
 reset pins are bounded inside the block by a maximum delay, and ``scan_en`` is
 held constant by case analysis in both modes.
 
-.. list-table:: Worst slack at sign-off, run 06
+.. list-table:: Worst slack at sign-off, run 07
    :header-rows: 1
    :widths: 20 40 40
 
@@ -371,11 +371,11 @@ first clock edge of the new mode. The SRAM chip enables are forced low while
 ``scan_en`` is high, so a shift cannot write the buffer. The reset
 synchronizers are not on a chain.
 
-The kit scan flop has only an inverting output. The chain check of run 06
+The kit scan flop has only an inverting output. The chain check of run 07
 counted an odd number of inversions on every chain, so each chain returns the
 complement of the data shifted in.
 
-.. list-table:: Chains, run 06
+.. list-table:: Chains, run 07
    :header-rows: 1
    :widths: 20 20 60
 
@@ -393,7 +393,7 @@ complement of the data shifted in.
 
 During the shift the SoC must drive both clocks at that frequency with the
 window of Clocks, hold ``scan_en`` high and meet the shift budgets of Port
-timing on ``scan_in`` and ``scan_out``. The shift simulation of run 06 held
+timing on ``scan_in`` and ``scan_out``. The shift simulation of run 07 held
 both resets high and drove ``aclk`` from ``clk``. The flop order and the
 inversion count of each chain are delivered with the views as
 ``srs_toa_chains.txt``.
@@ -406,7 +406,7 @@ Supply pins
 the block grid on M8 and M9, 1.6 um wide at a pitch of 21.6 um for each net.
 Each ``VSS`` strap lies 1.0 um from its ``VDD`` partner, so a pair is 4.2 um
 wide and 17.4 um of the pitch holds no supply metal. The positions below are
-those of the final layout of run 06.
+those of the final layout of run 07.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +448,7 @@ block edge. The SoC grid reaches them from above through V9, or on M8 and M9
 themselves (see Routing over the block).
 
 The specification allows a static drop of 3% of the supply on each rail. In
-run 06 ``VDD`` dropped 4.5 mV (0.65%) and ``VSS`` rose 4.3 mV (0.61%) at TT
+run 07 ``VDD`` dropped 4.5 mV (0.65%) and ``VSS`` rose 4.3 mV (0.61%) at TT
 (0.70 V) with the power of Power below, SRAM allowance included. The
 analysis held every M9 strap of each net at its ideal supply over its whole
 length, so the drop of the SoC grid down to the straps comes on top of these
@@ -474,7 +474,7 @@ Power was computed by the sign-off at TT (0.70 V, 25 °C) in the ``func`` mode
 on the testbench workload run, 178.9 us at M = 816 and G = 8, with the
 extracted parasitics of the final layout.
 
-.. list-table:: Power at TT on the workload, run 06
+.. list-table:: Power at TT on the workload, run 07
    :header-rows: 1
    :widths: 50 50
 
@@ -575,7 +575,10 @@ single typical view of the SRAM. One set of RC rules serves all corners.
        and corner a session, with setup and hold by clock, path group and
        kind of endpoint, and the worst paths. ``reports/models.rpt`` reads
        the three timing models back and checks that each corner carries its
-       own clock-to-output and minimum period
+       own clock-to-output and minimum period. The reports time the
+       flow's own extraction, which is about 0.5 to 1.6 ps a stage slower
+       than the sign-off's, so in run 07 they read setup +34.2 ps (func, SS)
+       and hold +6.8 ps (FF) against +40.0 ps and +7.1 ps at sign-off
    * - Scan chains
      - ``srs_toa_chains.txt``
      - The flop order and inversion count of each chain, traced on the
@@ -598,7 +601,7 @@ Open items
    * - The kit has no SRAM layout, so the GDS holds the SRAMs as empty cells,
        and sign-off DRC and LVS took them as black boxes with their LEF pins.
      - The SoC must bring in the SRAM layout and run DRC and LVS with it.
-   * - Sign-off DRC in run 06 ran on 52 of the 260 windows of the die, and
+   * - Sign-off DRC in run 07 ran on 52 of the 260 windows of the die, and
        left unjudged 48,905 markers of 14 rules that stock blocks also break.
      - A DRC of the SoC over the whole block GDS is the first complete one.
    * - The kit has no LVS deck, so sign-off traced the metal to the cell pins

@@ -100,6 +100,16 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,366
      - 54,480
+   * - `07 <07_release.rst>`_
+     - 0e77fb3
+     - release sign-off (``--release``), SIGNOFF PASS
+     - +40.0
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 8,366
+     - 54,480
 
 Cells are the synthesized netlist's (54,480 is the sign-off command's count of the same netlist, 54,488 the
 synthesis report's). Cell area after synthesis counts standard cells only; after placement it includes

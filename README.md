@@ -17,8 +17,9 @@ their pin channels, the sample band between the rows, and the lanes, detect and 
 
 ## Targets and results
 
-Every figure comes from run 06, the whole sign-off of commit 54af36d, which ended in **SIGNOFF PASS**,
-and from the project's own checks of the same run, unless the row says otherwise. The RTL is frozen at
+Every figure comes from run 07, the release sign-off of commit 0e77fb3 with the sign-off command's
+release bars, which ended in **SIGNOFF PASS**, and from the project's own checks of the same run, unless
+the row says otherwise. Run 06 (54af36d), the closure run, gave the same figures from the same layout. The RTL is frozen at
 commit 3b2ac1e and the outline at 761fe93. Figures that involve the SRAM rest on its typical-only timing
 and power views and are estimates.
 
@@ -48,11 +49,11 @@ The `cells` setting of the sign-off limits (100,000) is a ceiling on synthesis, 
 
 ## Closed and open
 
-Closed in this release, with the figures of run 06:
+Closed in this release, with the figures of run 07:
 
 - The SRAMs are clocked from a spine of their own ahead of their launch registers. With the narrower
-  hold repair this took the hold buffers from 6,228 (run 04) to 4,235 (run record Closure at the frozen
-  outline).
+  hold repair this took the hold buffers from 6,228 (run 04) to 4,235 (runs 06 and 07, run record
+  Closure at the frozen outline).
 - A post-route ECO stage runs on every build.
 - Every testbench run holds each group to its exact latency, which catches the last control mutant.
 - The project's SRAM model has a directed access test.
@@ -67,7 +68,7 @@ Open, none of them a miss of a target:
 - The SRAMs lead their launch registers by 16 to 19 ps at the fast corner, short of the 35 ps that the
   clock tree script aims at, because the clock port sits at the south edge. 69 hold buffers remain at
   SRAM inputs.
-- Equivalence and the sign-off RTL check compare with `scan_en` at 0 only. In the RTL check of run 06,
+- Equivalence and the sign-off RTL check compare with `scan_en` at 0 only. In the RTL check of run 07,
   1,093 of 24,374 compare points rest on random simulation.
 - The exact group latency is fitted to the frozen RTL (three depths measured in RTL simulation), and
   groups whose occasion ends while the previous group is finishing are not held to it (testbench notes,
