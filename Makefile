@@ -30,7 +30,8 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan pdn place cts route eco final picture views signoff sim sram_model equiv early test clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+	picture views signoff sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views
@@ -73,16 +74,87 @@ $(eval $(call stage_rule,final,6_final,$(PNR)/5_eco.odb))
 
 # gds
 # KLayout finds the LEF files relative to the DEF, so its technology file is written beside it.
-$(PNR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-		--lef-files $(LEF_FILES) --reference-dir $(PNR)
+# $(1) layout folder
+define gds_rule
+$(1)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+		--lef-files $(LEF_FILES) --reference-dir $(1)
 
-$(PNR)/6_final.gds: $(PNR)/6_final.odb $(PNR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(PNR)/6_final.def \
-		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$@ \
-		-rd tech_file=$(PNR)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(PNR)/6_final_gds.log 2>&1
+$(1)/6_final.gds: $(1)/6_final.odb $(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(1)/6_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd out_file=$$@ \
+		-rd tech_file=$(1)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(1)/6_final_gds.log 2>&1
+endef
+
+$(eval $(call gds_rule,$(PNR)))
 
 final: $(PNR)/6_final.gds
+
+# release 1.0
+# The 1.0 layout is rebuilt from the same sources and scripts, and its DEF and GDS (without time
+# stamps) must give the digests of the release.
+RELEASE_DIGEST := runs/release_1.0.sha256
+
+$(BUILD)/release_1.0.ok: $(PNR)/6_final.gds $(RELEASE_DIGEST) scripts/layout_digest.py
+	python3 scripts/layout_digest.py $(PNR)/6_final.def $(PNR)/6_final.gds > $(BUILD)/release_1.0.sha256
+	diff $(RELEASE_DIGEST) $(BUILD)/release_1.0.sha256 || { echo "the 1.0 layout differs from release 1.0"; exit 1; }
+	touch $@
+
+release_layout: $(BUILD)/release_1.0.ok
+
+# release 1.1, the bus error ECO
+# The RTL and bench changes are patches, applied to a copy of rtl/ and tb/ under build/. The copy is
+# synthesized only as the reference for equivalence. The layout is a script that edits the 1.0
+# routed database, and flow/final.tcl then extracts and reports it as for 1.0.
+ECO := bus_error
+ECO_LEVEL := $(TOP)_$(ECO)
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SRC)/%)
+ECO_BENCH_FILES := $(BENCH_FILES:%=$(ECO_SRC)/%)
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+ECO_PNR := $(ECO_BUILD)/pnr
+RELEASE_PNR := $(PNR)
+
+$(eval $(call stamp_rule,$(ECO_BUILD)/sources.sha256,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f)))
+
+$(ECO_SRC)/patched: $(ECO_BUILD)/sources.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/patched ;
+
+$(ECO)_sources: $(ECO_SRC)/patched
+
+$(eval $(call stamp_rule,$(ECO_SYNTH)/inputs.sha256,eco/$(ECO)/design.json $(ECO_RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk))
+
+$(ECO_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
+	$(call synthesize,$(ECO_SYNTH),)
+
+$(ECO)_synth: $(ECO_NETLIST)
+
+# the ECO starts only from a 1.0 database equal to the release
+$(eval $(call stamp_rule,$(ECO_PNR)/5_eco.sha256,$(RELEASE_PNR)/6_final.odb $(SDC) flow/common.tcl flow/eco_$(ECO).tcl tools/tools.mk))
+
+$(ECO_PNR)/5_eco.odb: private PNR := $(ECO_PNR)
+$(ECO_PNR)/5_eco.odb: $(ECO_PNR)/5_eco.sha256 $(BUILD)/release_1.0.ok
+	ECO_START=$(RELEASE_PNR)/6_final.odb $(call place_and_route,flow/eco_$(ECO).tcl,$(ECO_PNR)/5_eco.log)
+
+$(eval $(call stamp_rule,$(ECO_PNR)/6_final.sha256,$(ECO_PNR)/5_eco.odb $(SDC) flow/common.tcl flow/final.tcl tools/tools.mk))
+
+$(ECO_PNR)/6_final.odb: private PNR := $(ECO_PNR)
+$(ECO_PNR)/6_final.odb: $(ECO_PNR)/6_final.sha256
+	$(call place_and_route,flow/final.tcl,$(ECO_PNR)/6_final.log)
+
+$(eval $(call gds_rule,$(ECO_PNR)))
+
+$(ECO): $(ECO_PNR)/6_final.gds $(ECO_NETLIST)
 
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.

@@ -1,0 +1,105 @@
+include = "signoff/srs_toa.limits.toml"
+design = "eco/bus_error/design.json"
+
+# aclk is divided from clk outside the block, and every path between them is a single-cycle
+# synchronous path that both modes time.
+related_clocks = [["aclk", "clk"]]
+
+# the reference for equivalence is the patched RTL, synthesized again
+[files]
+synth = "build/bus_error/synth/srs_toa.v"
+def = "build/bus_error/pnr/6_final.def"
+gds = "build/bus_error/pnr/6_final.gds"
+
+# The ECO edits the routed 1.0 database. Ports, pins, outline, the clock tree and the place and
+# master of every 1.0 cell are kept. Filler and decap cells are excepted because the ECO takes
+# them out of its window to free sites and refills the window after placing its own cells.
+[frozen]
+start = "build/pnr/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "functional ECO on the release 1.0 layout: SLVERR on unmapped addresses"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srs_toa_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srs_toa_shift.sdc"]
+
+# Ports that the locked limits leave open: clocks, resets and scan in functional operation, and
+# every port while shifting. The scan ports get 40% of the shift period. The shift rows are the
+# least that the sign-off asks, and the shift SDC keeps the functional budgets on the other ports.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[power]
+workload = "test=workload"
+
+# The abstract must equal the 1.0 one. The timing models gain the response arcs, so they have
+# committed copies of their own.
+[[rebuilt]]
+committed = "views/srs_toa.lef"
+built = "build/bus_error/views/srs_toa.lef"
+
+[[rebuilt]]
+committed = "views/bus_error/srs_toa_*.lib"
+built = "build/bus_error/views/srs_toa_*.lib"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset pin is asserted asynchronously and released through reset_sync in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "the reset synchronizers are left off the scan chains, so shifting keeps their structure"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock to the other"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "bit 0 of a response is 0 in both OKAY and SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the byte offset of a 32-bit register address, and data bits above the widest register field (bit 25)"
