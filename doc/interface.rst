@@ -14,6 +14,12 @@ minus 40 ps.
 The function and the arithmetic behind the result fields are specified in
 srs_toa specification, sections Arithmetic and Passes and throughput.
 
+This document governs release 1.0, signed off as the level ``srs_toa``, and
+release 1.1, signed off as the level ``srs_toa_bus_error``. The two releases
+differ only in the AXI response to an address where no register is. Every
+section below Release 1.1 holds for both releases except where it names
+release 1.0, and section Release 1.1 governs release 1.1 alone.
+
 
 Ports
 =====
@@ -121,7 +127,8 @@ driver on inputs and a 4 fF load on outputs. The minimum external delay is 0.
      - 1, 1, 2
      - ``aclk``
      - 1.0 ns
-     - Write response, always OKAY (0)
+     - Write response. Release 1.0 always OKAY (0), release 1.1 as in
+       Release 1.1
    * - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``
      - in, out, in
      - 1, 1, 12
@@ -133,7 +140,8 @@ driver on inputs and a 4 fF load on outputs. The minimum external delay is 0.
      - 1, 1, 32, 2
      - ``aclk``
      - 1.0 ns
-     - Read data, always OKAY (0)
+     - Read data and response. Release 1.0 always OKAY (0), release 1.1 as in
+       Release 1.1
    * - ``irq``
      - out
      - 1
@@ -279,7 +287,8 @@ Registers
 
 Addresses are byte addresses of 32-bit registers. Address bits [1:0] are
 ignored. Reads of unmapped addresses return 0 and writes to them are ignored.
-Bits not listed read 0 and ignore writes. All responses are OKAY. Writes honour
+Bits not listed read 0 and ignore writes. In release 1.0 all responses are
+OKAY, and release 1.1 answers unmapped addresses as given in Release 1.1. Writes honour
 ``s_axi_wstrb``, so a byte lane with its strobe low keeps its old value.
 
 All fields reset to 0 except ID. Fields of the core domain are cleared by
@@ -613,3 +622,99 @@ tag rules, so anything other than (0,0) is discarded. An AXI request offered
 in the first ``aclk`` cycle after ``aresetn`` is released waits until the
 slave raises its ready, no earlier than edge 5, and then completes normally.
 A reset of one domain alone leaves the other ports unaffected.
+
+
+Release 1.1
+===========
+
+This section governs release 1.1 (level ``srs_toa_bus_error``). An access to
+an address where no register is gets the response SLVERR (2'b10) in place of
+OKAY. The address class is decided by bits [11:2] of the address of that access
+alone, and everything else is as in release 1.0: which registers a write
+changes, the read data, handshakes, ordering, commit holding, response timing in
+cycles and the effect of each reset.
+
+Responses
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 23 23
+
+   * - Address class
+     - Addresses
+     - Write
+     - Read
+   * - Registers that can be written: COMMIT, IRQ_STATUS, IRQ_ENABLE, SEQ,
+       OCCASION, RECIP, UE0 to UE7
+     - 0x008, 0x010, 0x014, 0x020 to 0x028, 0x040 to 0x05C
+     - OKAY, written as in Registers
+     - OKAY, the register value, and 0 for COMMIT
+   * - Read-only registers: ID, STATUS, GROUP_COUNT, TAG_ERRORS
+     - 0x000, 0x00C, 0x018, 0x01C
+     - OKAY, ignored
+     - OKAY, the register value
+   * - No register
+     - 0x004, 0x02C to 0x03C, 0x060 to 0xFFC
+     - SLVERR, ignored
+     - SLVERR, 0
+   * - Bits [1:0] not zero
+     - Any
+     - As the address with bits [1:0] cleared
+     - As the address with bits [1:0] cleared
+
+``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are always 0. ``s_axi_bresp[1]`` and
+``s_axi_rresp[1]`` are 0 whenever their valid output is low, so they are
+known and low while ``aresetn`` is asserted and from its release on, and they
+fall together with the valid when a reset cuts the response. While a valid is
+high, its response holds with it until the transfer.
+
+Requests that meet
+------------------
+
+These rows add to Requests that meet above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - Write to an address without a register while a commit is pending
+     - Held with ``s_axi_awready`` and ``s_axi_wready`` low until the COMMIT B
+       response has been accepted, like any write. It then completes with
+       SLVERR and changes nothing. The commit is not affected.
+   * - Accesses with and without a register back to back, on either channel
+     - Each response follows the address of its own access. An access
+       answered with SLVERR leaves nothing behind, so the next access is
+       answered as if it had not happened.
+   * - Read without a register and write with one in the same cycle, or the
+       reverse
+     - Independent. Each channel answers for its own address.
+
+Transfers cut by a reset
+------------------------
+
+These rows add to Transfers cut by a reset above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - ``aresetn`` during a write or read to an address without a register
+     - As for any access. The valid outputs fall at once and the responses
+       fall to 0 with them. No response is given for the cut access, and no
+       error is left for a later one.
+   * - First access after ``aresetn`` to an address without a register
+     - Accepted no earlier than edge 6, as for any access, and answered with
+       SLVERR. Write data is ignored and reads return 0.
+   * - Write to an address without a register held behind a pending commit
+       when ``aresetn`` is asserted
+     - The held write has not been accepted. The pending commit is dropped
+       unless the core had already copied it. A write that is still offered
+       after the reset is accepted no earlier than edge 6 and answered with
+       SLVERR.
+   * - ``rst_n`` during an access to an address without a register
+     - The access completes with SLVERR.
