@@ -31,10 +31,10 @@ SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
 .PHONY: all synth floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
-	picture views signoff sim sram_model equiv early test clean FORCE
+	picture views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
-all: final views
+all: final bus_error views
 
 # A result is rebuilt when the sha256 of its inputs changes, not their dates. Each rule below writes
 # the sums to a stamp file and touches it only when they differ.
@@ -167,55 +167,76 @@ picture: $(PNR)/6_final.gds flow/picture.py
 # the layout, and the timing models and reports then read the resolved files. make views also
 # copies the LEF and the models into views/, where they are committed, and sign-off compares
 # the committed copies with those just built.
-VIEWS := $(BUILD)/views
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
-VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _chains.txt $(VIEW_CORNERS:%=_%.lib) \
-	$(VIEW_TIMING:%=_%.sdc)) $(VIEW_TIMING:%=$(VIEWS)/reports/%_summary.rpt) $(VIEWS)/reports/models.rpt
-COMMITTED_VIEWS := $(addprefix views/$(TOP),.lef $(VIEW_CORNERS:%=_%.lib))
+view_files = $(addprefix $(1)/$(TOP),.gds .lef .v .spef _chains.txt $(VIEW_CORNERS:%=_%.lib) \
+	$(VIEW_TIMING:%=_%.sdc)) $(VIEW_TIMING:%=$(1)/reports/%_summary.rpt) $(1)/reports/models.rpt
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-$(VIEWS)/$(TOP)_%.sdc: $(PNR)/6_final.odb $(VIEW_MODES:%=constraints/$(TOP)_%.sdc) flow/common.tcl \
+# $(1) views folder, $(2) layout folder
+define views_rules
+$(1)/%: private PNR := $(2)
+
+$(1)/$(TOP)_%.sdc: $(2)/6_final.odb $(VIEW_MODES:%=constraints/$(TOP)_%.sdc) flow/common.tcl \
 		flow/views_common.tcl flow/views_sdc.tcl
-	@mkdir -p $(VIEWS)/logs
-	VIEWS=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-		VIEW_SDC=constraints/$(TOP)_$(call view_mode,$*).sdc \
-		$(call place_and_route,flow/views_sdc.tcl,$(VIEWS)/logs/$*_sdc.log)
+	@mkdir -p $(1)/logs
+	VIEWS=$(1) VIEW_MODE=$$(call view_mode,$$*) VIEW_CORNER=$$(call view_corner,$$*) \
+		VIEW_SDC=constraints/$(TOP)_$$(call view_mode,$$*).sdc \
+		$$(call place_and_route,flow/views_sdc.tcl,$(1)/logs/$$*_sdc.log)
 
-$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP)_func_%.sdc flow/views.tcl
-	VIEWS=$(VIEWS) VIEW_CORNER=$* $(call place_and_route,flow/views.tcl,$(VIEWS)/logs/$*_lib.log)
+$(1)/$(TOP)_%.lib: $(1)/$(TOP)_func_%.sdc flow/views.tcl
+	VIEWS=$(1) VIEW_CORNER=$$* $$(call place_and_route,flow/views.tcl,$(1)/logs/$$*_lib.log)
 
-$(VIEWS)/$(TOP).lef: $(PNR)/6_final.odb flow/common.tcl flow/views_common.tcl flow/views_lef.tcl
-	@mkdir -p $(VIEWS)/logs
-	VIEWS=$(VIEWS) $(call place_and_route,flow/views_lef.tcl,$(VIEWS)/logs/lef.log)
+$(1)/$(TOP).lef: $(2)/6_final.odb flow/common.tcl flow/views_common.tcl flow/views_lef.tcl
+	@mkdir -p $(1)/logs
+	VIEWS=$(1) $$(call place_and_route,flow/views_lef.tcl,$(1)/logs/lef.log)
 
-$(VIEWS)/reports/%_summary.rpt $(VIEWS)/reports/%_paths.rpt: $(VIEWS)/$(TOP)_%.sdc flow/views_timing.tcl
-	VIEWS=$(VIEWS) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
-		$(call place_and_route,flow/views_timing.tcl,$(VIEWS)/logs/$*_timing.log)
+$(1)/reports/%_summary.rpt $(1)/reports/%_paths.rpt: $(1)/$(TOP)_%.sdc flow/views_timing.tcl
+	VIEWS=$(1) VIEW_MODE=$$(call view_mode,$$*) VIEW_CORNER=$$(call view_corner,$$*) \
+		$$(call place_and_route,flow/views_timing.tcl,$(1)/logs/$$*_timing.log)
 
 # the models are read back together, to see that each corner carries its own figures
-$(VIEWS)/reports/models.rpt: $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEWS)/$(TOP).v flow/views_check.tcl
-	VIEWS=$(VIEWS) $(call place_and_route,flow/views_check.tcl,$(VIEWS)/logs/models.log)
+$(1)/reports/models.rpt: $(VIEW_CORNERS:%=$(1)/$(TOP)_%.lib) $(1)/$(TOP).v flow/views_check.tcl
+	VIEWS=$(1) $$(call place_and_route,flow/views_check.tcl,$(1)/logs/models.log)
 
-$(VIEWS)/$(TOP)_chains.txt: $(PNR)/6_final.odb scripts/scan_chains.tcl
-	@mkdir -p $(VIEWS)/logs
-	DESIGN_FILE=$(PNR)/6_final.odb CHAIN_FILE=$@ \
-		$(call place_and_route,scripts/scan_chains.tcl,$(VIEWS)/logs/chains.log)
+$(1)/$(TOP)_chains.txt: $(2)/6_final.odb scripts/scan_chains.tcl
+	@mkdir -p $(1)/logs
+	DESIGN_FILE=$(2)/6_final.odb CHAIN_FILE=$$@ \
+		$$(call place_and_route,scripts/scan_chains.tcl,$(1)/logs/chains.log)
 
-$(VIEWS)/$(TOP).gds: $(PNR)/6_final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+$(1)/$(TOP).gds: $(2)/6_final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
-$(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef: $(VIEWS)/$(TOP).%: $(PNR)/6_final.odb
-	@mkdir -p $(@D)
-	cp $(PNR)/6_final.$* $@
+$(1)/$(TOP).v $(1)/$(TOP).spef: $(1)/$(TOP).%: $(2)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(2)/6_final.$$* $$@
+endef
+
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(call view_files,$(VIEWS))
+COMMITTED_VIEWS := $(addprefix views/$(TOP),.lef $(VIEW_CORNERS:%=_%.lib))
+
+$(eval $(call views_rules,$(VIEWS),$(PNR)))
 
 views/%: $(VIEWS)/%
 	cp $< $@
 
-views: $(VIEW_FILES) $(COMMITTED_VIEWS)
+# The 1.1 abstract must equal the 1.0 one and is not copied. Its timing models have committed
+# copies of their own.
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_VIEW_FILES := $(call view_files,$(ECO_VIEWS))
+ECO_COMMITTED_VIEWS := $(VIEW_CORNERS:%=views/$(ECO)/$(TOP)_%.lib)
+
+$(eval $(call views_rules,$(ECO_VIEWS),$(ECO_PNR)))
+
+views/$(ECO)/%: $(ECO_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES) $(COMMITTED_VIEWS) $(ECO_VIEW_FILES) $(ECO_COMMITTED_VIEWS)
 
 # sign-off
 # The command judges the layout, and the project's own checks cover the rest. Every check runs, and
@@ -230,19 +251,51 @@ $(BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(PNR)/6
 	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
 		$(PNR)/6_final.v tb/scan_shift_tb.sv > $@
 
-own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && echo "open $(2)" || { echo "FAIL $(2)"; touch $(BUILD)/own_checks.failed; }; }
+$(ECO_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(ECO_PNR)/6_final.odb $(ECO_SRC)/patched
+	@mkdir -p $(@D)
+	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
+		$(ECO_PNR)/6_final.v $(ECO_SRC)/tb/scan_shift_tb.sv > $@
 
-signoff: $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES)
+# the four-state check of 1.1 runs on the patched copy
+$(ECO_BUILD)/sim/xcheck.f: tb/srs_toa_xcheck.f $(ECO_SRC)/patched
+	@mkdir -p $(@D)
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tb/|$(ECO_SRC)/tb/|' $< > $@
+
+# $(1) check, $(2) name; a miss fails unless signoff/pending lists the name
+own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && echo "open $(2)" || { echo "FAIL $(2)"; touch $(CHECKS_FAILED); }; }
+
+# Both levels are judged, 1.0 first, and the target fails at the end if either had a miss.
+signoff: signoff_$(TOP) signoff_$(ECO)
+	@test ! -e $(BUILD)/own_checks.failed -a ! -e $(ECO_BUILD)/own_checks.failed
+
+signoff_$(TOP): private CHECKS_FAILED := $(BUILD)/own_checks.failed
+signoff_$(TOP): $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES) $(BUILD)/release_1.0.ok
 	@mkdir -p $(BUILD)/sim
-	rm -f $(BUILD)/own_checks.failed $(BUILD)/scan/chains.txt
-	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(BUILD)/own_checks.failed
+	rm -f $(CHECKS_FAILED) $(BUILD)/scan/chains.txt
+	signoff run signoff/$(TOP).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(BUILD)/scan/chains.log),scan_chains)
 	@$(call own_check,$(call simulate_gates,$(BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(BUILD)/scan/chains.txt,$(BUILD)/scan/shift.log),scan_shift)
 	@$(call own_check,$(call simulate,tb/srs_toa_xcheck.f,srs_toa_xcheck_tb,$(SEED),,$(BUILD)/sim/xcheck.log),xcheck)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(BUILD)/vt_share.log),vt_share)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(BUILD)/clock_gating.log),clock_gating)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(BUILD)/clock_balance.log),clock_balance)
-	@test ! -e $(BUILD)/own_checks.failed
+
+# the ECO level's project checks run on its own layout and patched sources, with the floorplan
+# check added because the ECO places cells
+signoff_$(ECO): private CHECKS_FAILED := $(ECO_BUILD)/own_checks.failed
+signoff_$(ECO): private PNR := $(ECO_PNR)
+signoff_$(ECO): private NETLIST := $(ECO_NETLIST)
+signoff_$(ECO): $(ECO_NETLIST) $(ECO_PNR)/6_final.gds $(ECO_BUILD)/scan/files.f $(ECO_VIEW_FILES) \
+		$(ECO_BUILD)/sim/xcheck.f
+	rm -f $(CHECKS_FAILED) $(ECO_BUILD)/scan/chains.txt
+	signoff run signoff/$(ECO_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(ECO_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(ECO_BUILD)/scan/chains.log),$(ECO)_scan_chains)
+	@$(call own_check,$(call simulate_gates,$(ECO_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(ECO_BUILD)/scan/chains.txt,$(ECO_BUILD)/scan/shift.log),$(ECO)_scan_shift)
+	@$(call own_check,$(call simulate,$(ECO_BUILD)/sim/xcheck.f,srs_toa_xcheck_tb,$(SEED),,$(ECO_BUILD)/sim/xcheck.log),$(ECO)_xcheck)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(ECO_BUILD)/vt_share.log),$(ECO)_vt_share)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(ECO_BUILD)/clock_gating.log),$(ECO)_clock_gating)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(ECO_BUILD)/clock_balance.log),$(ECO)_clock_balance)
+	@$(call own_check,CHECK_STAGE=6_final $(call place_and_route,scripts/check_floorplan.tcl,$(ECO_BUILD)/floorplan.log),$(ECO)_floorplan)
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
@@ -298,9 +351,11 @@ test:
 	@$(call ci_step,$(MAKE) equiv,equivalence)
 	@$(call ci_step,$(MAKE) early,signoff_early)
 	@$(call ci_step,CHECK_STAGE=3_place $(call place_and_route,scripts/check_floorplan.tcl,$(PNR)/check_floorplan.log),floorplan)
-	@echo "$$(( 7 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
+	@$(call ci_step,$(MAKE) $(ECO)_sources && signoff run signoff/$(ECO_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(ECO),signoff_$(ECO)_function)
+	@$(call ci_step,$(MAKE) $(ECO)_synth && signoff run signoff/$(ECO_LEVEL).toml --early $(ECO_NETLIST) -j $(NUM_THREADS) --out $(BUILD)/signoff_early_$(ECO),signoff_$(ECO)_early)
+	@echo "$$(( 9 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(ECO_BUILD)

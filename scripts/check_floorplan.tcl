@@ -74,6 +74,25 @@ proc note {text} {
   }
 }
 
+# filler and decap are left out, so that a routed stage reads as its placement did
+proc cell_density {rect} {
+  lassign $rect x0 y0 x1 y1
+  set used 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set dx [expr {min($x1, [$box xMax]) - max($x0, [$box xMin])}]
+    set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set used [expr {$used + double($dx) * $dy}]
+    }
+  }
+  return [expr {$used / (double($x1 - $x0) * ($y1 - $y0))}]
+}
+
 proc buffer_like {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
 }
@@ -232,7 +251,7 @@ proc check_design {expect} {
   }
   foreach channel $channels {
     set width [expr {[um [lindex $channel 2]] - [um [lindex $channel 0]] + 2 * [dict get $expect halo]}]
-    set density [placed_density $channel]
+    set density [cell_density $channel]
     note [format "pin channel at %.2f %.2f um: %.3f um wide, placed density %.1f %%" \
       [um [lindex $channel 0]] [um [lindex $channel 1]] $width [expr {100 * $density}]]
     if {$width < [dict get $expect channel] - 0.001} {
