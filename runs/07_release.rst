@@ -24,6 +24,16 @@ sign-off report equals that of run 06, and the record check compared 27 of them 
    pass clock_gating
    pass clock_balance
 
+The released layout has these digests, written by ``scripts/layout_digest.py`` (the DEF as written, and the
+GDS with the time stamps of its library and structure records cleared). They are committed as
+``runs/release_1.0.sha256``, and the build compares every rebuilt 1.0 layout with them before release 1.1
+starts from it. The 1.0 layouts of run 06 and of this run give the same two digests.
+
+.. code-block:: text
+
+   2d4ff47f11782b9141ff1137149a2d6f17d0482438f0c0c8058029d7a4a1de87  def
+   7cacf6bc72230329426c2c1631abcd5b0aee01f60485d51d03e9a6337fa91125  gds
+
 ``signoff/pending`` is empty, so the release bars left nothing open. The checks that are not applicable
 have nothing to judge here: no ECO is frozen, the kit has no antenna rules, there is no hardened block,
 and no project fault is listed.
