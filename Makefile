@@ -156,6 +156,34 @@ $(eval $(call gds_rule,$(ECO_PNR)))
 
 $(ECO): $(ECO_PNR)/6_final.gds $(ECO_NETLIST)
 
+# bus error bench
+# The patched bench and the four-state reset check run on the patched copy in the project's
+# simulator. ECO_BENCH_RTL can name another RTL folder, such as a faulty copy for a negative
+# control. Every run is made, and the target fails if any of them did.
+ECO_BENCH_RTL ?= $(ECO_SRC)/rtl
+ECO_SIM := $(ECO_BUILD)/sim
+
+.PHONY: $(ECO)_sim $(ECO)_xcheck
+
+$(ECO)_sim: $(ECO_SRC)/patched
+	@mkdir -p $(ECO_SIM)
+	printf '%s\n' $(RTL_FILES:rtl/%=$(ECO_BENCH_RTL)/%) $(SIM_MODELS) $(ECO_BENCH_FILES) > $(ECO_SIM)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("eco/$(ECO)/design.json"))["bench"]["plusargs"]))' > $(ECO_SIM)/runs.txt
+	@rm -f $(ECO_SIM)/failed
+	@while read -r plusargs; do \
+		name=$$(echo $$plusargs | tr -d + | tr ' ' ,); \
+		$(call simulate,$(ECO_SIM)/files.f,$(BENCH_TOP),$(SEED),$$plusargs,$(ECO_SIM)/$$name.log) \
+			&& tail -n 1 $(ECO_SIM)/$$name.log | grep -qx 'BENCH PASS' \
+			&& echo "pass $$plusargs" || { echo "FAIL $$plusargs: $$(grep -m 1 'BENCH FAIL' $(ECO_SIM)/$$name.log)"; touch $(ECO_SIM)/failed; }; \
+	done < $(ECO_SIM)/runs.txt
+	@test ! -e $(ECO_SIM)/failed
+
+$(ECO)_xcheck: $(ECO_SRC)/patched
+	sed -e 's|^rtl/|$(ECO_BENCH_RTL)/|' -e 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/srs_toa_xcheck.f > $(ECO_BUILD)/xcheck.f
+	$(call simulate,$(ECO_BUILD)/xcheck.f,srs_toa_xcheck_tb,$(SEED),$(XCHECK_FLAGS),$(ECO_BUILD)/xcheck.log) \
+		&& tail -n 1 $(ECO_BUILD)/xcheck.log | grep -qx 'XCHECK PASS' \
+		&& echo "pass $(ECO)_xcheck" || { echo "FAIL $(ECO)_xcheck, see $(ECO_BUILD)/xcheck.log"; exit 1; }
+
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
 picture: $(PNR)/6_final.gds flow/picture.py
