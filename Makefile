@@ -284,11 +284,6 @@ $(ECO_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(EC
 	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
 		$(ECO_PNR)/6_final.v $(ECO_SRC)/tb/scan_shift_tb.sv > $@
 
-# the four-state check of 1.1 runs on the patched copy
-$(ECO_BUILD)/sim/xcheck.f: tb/srs_toa_xcheck.f $(ECO_SRC)/patched
-	@mkdir -p $(@D)
-	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' -e 's|^tb/|$(ECO_SRC)/tb/|' $< > $@
-
 # $(1) check, $(2) name; a miss fails unless signoff/pending lists the name
 own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && echo "open $(2)" || { echo "FAIL $(2)"; touch $(CHECKS_FAILED); }; }
 
@@ -313,13 +308,12 @@ signoff_$(TOP): $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES
 signoff_$(ECO): private CHECKS_FAILED := $(ECO_BUILD)/own_checks.failed
 signoff_$(ECO): private PNR := $(ECO_PNR)
 signoff_$(ECO): private NETLIST := $(ECO_NETLIST)
-signoff_$(ECO): $(ECO_NETLIST) $(ECO_PNR)/6_final.gds $(ECO_BUILD)/scan/files.f $(ECO_VIEW_FILES) \
-		$(ECO_BUILD)/sim/xcheck.f
+signoff_$(ECO): $(ECO_NETLIST) $(ECO_PNR)/6_final.gds $(ECO_BUILD)/scan/files.f $(ECO_VIEW_FILES)
 	rm -f $(CHECKS_FAILED) $(ECO_BUILD)/scan/chains.txt
 	signoff run signoff/$(ECO_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(ECO_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(ECO_BUILD)/scan/chains.log),$(ECO)_scan_chains)
 	@$(call own_check,$(call simulate_gates,$(ECO_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(ECO_BUILD)/scan/chains.txt,$(ECO_BUILD)/scan/shift.log),$(ECO)_scan_shift)
-	@$(call own_check,$(call simulate,$(ECO_BUILD)/sim/xcheck.f,srs_toa_xcheck_tb,$(SEED),,$(ECO_BUILD)/sim/xcheck.log),$(ECO)_xcheck)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(ECO)_xcheck > /dev/null,$(ECO)_xcheck)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(ECO_BUILD)/vt_share.log),$(ECO)_vt_share)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(ECO_BUILD)/clock_gating.log),$(ECO)_clock_gating)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(ECO_BUILD)/clock_balance.log),$(ECO)_clock_balance)

@@ -4,7 +4,8 @@ srs_toa design review
 
 Findings R1 to R11 come from the review of the plan before design work began.
 S1 to S4 come from the second review, which covered resets, the commit
-handshake, the buffer handover and the tag rules. Each row gives the failing
+handshake, the buffer handover and the tag rules. E1 to E5 come from the review
+of release 1.1, the bus error ECO, and are listed in their own table below. Each row gives the failing
 case, the fix that srs_toa specification or srs_toa interface now states, and
 the testbench run, model check or flow run that covers it. The model checks
 are those of ``model/check_model.py``.
@@ -181,3 +182,64 @@ are those of ``model/check_model.py``.
 The model check ZC forms compares the incremental quotient and remainder form
 of the ZC phase with the direct formula. It covers no finding above but guards
 the stimulus of R1.
+
+
+Release 1.1
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every row of the 1.0 layout is full of filler and decap, so the ECO's
+       cells find no legal site. Either placement fails or the legalizer
+       moves 1.0 cells, and removing filler or resizing a 1.0 cell changes
+       what the placement freeze compares.
+     - High
+     - Filler and decap only are removed, inside a bounded window next to
+       the AXI slave, and the window is refilled. The freeze keeps every
+       functional 1.0 cell's place and master, with filler and decap
+       excepted by name. Timing repair sizes or adds ECO cells only.
+     - ECO_FROZEN_PLACEHOLDER
+   * - E2
+     - In 1.0 ``bresp`` and ``rresp`` are tied, so the 1.0 timing model has
+       no arc to them, and an SoC timed with it never times the new ``aclk``
+       paths. A response register scanned into a chain would also lengthen
+       that chain and break the 1.0 test patterns.
+     - Medium
+     - The 1.1 LEF is shown equal to the 1.0 one. The timing models,
+       netlist, SPEF, GDS and chain file are reissued, and the integration
+       notes name the new arcs and the chain lengths. 1.1 adds no register,
+       so every chain keeps its 1.0 length.
+     - ECO_VIEWS_PLACEHOLDER
+   * - E3
+     - The interface specification said that every response is OKAY, so a
+       testbench written from it could not check 1.1, and an errored write
+       cut by ``aresetn`` or held behind a pending commit had no stated
+       outcome. Editing the 1.0 text would break the 1.0 level.
+     - Medium
+     - srs_toa interface, section Release 1.1, gives the response of every
+       address class and its rows among requests that meet and transfers cut
+       by a reset. Each part names the release that it governs.
+     - ECO_BENCH_PLACEHOLDER
+   * - E4
+     - A response flag loaded at the address handshake on the slave's gated
+       leaf is not opened during ``aresetn``, so after power-up ``rresp[1]``
+       and ``bresp[1]`` stay unknown until the first access.
+     - Low
+     - No flag register. The response bit is the held address decoded and
+       qualified by the valid output, which the reset clears.
+     - ECO_XCHECK_PLACEHOLDER
+   * - E5
+     - The new level has no locked limits file of its own, so its own
+       targets would stand unlocked.
+     - Low
+     - No change. The ECO's configuration includes the locked 1.0 limits and
+       holds its own targets on the figures of the freeze.
+     - ECO_LOCK_PLACEHOLDER
