@@ -185,6 +185,7 @@ proc add_cell {name master pins} {
   return $inst
 }
 
+# a net never takes the name of a cell, which some netlist readers refuse
 proc add_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
@@ -199,7 +200,7 @@ proc add_net {name} {
 proc add_decode {prefix n valid} {
   lassign $n n0 n1 n2 n3 n4 n5 n6 n7 n8 n9
   foreach name {a0 band one a3_holes high_zero low_mapped unmapped response} {
-    set net($name) [add_net ${prefix}_$name]
+    set net($name) [add_net ${prefix}_${name}_out]
   }
   set cells {}
   lappend cells [add_cell ${prefix}_a0 INVx1_ASAP7_75t_L [list A $n0 Y $net(a0)]]
@@ -399,7 +400,7 @@ dict for {side anchor} $anchors {
       break
     }
     set input [lindex [signal_inputs $output] 0]
-    set net [add_net bus_error_${side}_hold_$count]
+    set net [add_net bus_error_${side}_hold_${count}_out]
     set buffer [add_cell bus_error_${side}_hold_$count $hold_buffer [list A [$input getNet] Y $net]]
     $input disconnect
     $input connect $net
