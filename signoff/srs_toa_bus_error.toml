@@ -12,10 +12,12 @@ def = "build/bus_error/pnr/6_final.def"
 gds = "build/bus_error/pnr/6_final.gds"
 
 # The ECO edits the routed 1.0 database. Ports, pins, outline, the clock tree and the place and
-# master of every 1.0 cell are kept. Filler and decap cells are excepted because the ECO takes
-# them out of its window to free sites and refills the window after placing its own cells.
+# master of every 1.0 cell are kept. The ECO takes filler and decap cells out of its window to
+# free sites and refills the window after placing its own cells. The check leaves filler and
+# decap out of its counts, so they need no exception. The start is the 1.0 DEF, which the
+# sign-off can read and the release digest covers.
 [frozen]
-start = "build/pnr/6_final.odb"
+start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO on the release 1.0 layout: SLVERR on unmapped addresses"
 
