@@ -30,7 +30,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all synth floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error bus_error_equiv \
 	picture views signoff sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -155,6 +155,14 @@ $(ECO_PNR)/6_final.odb: $(ECO_PNR)/6_final.sha256
 $(eval $(call gds_rule,$(ECO_PNR)))
 
 $(ECO): $(ECO_PNR)/6_final.gds $(ECO_NETLIST)
+
+# The ECO netlist descends from the 1.0 synthesis, so its stages guide the proof against the
+# patched RTL. The resynthesized reference of sign-off maps the lanes afresh.
+$(ECO_PNR)/6_final.v: $(ECO_PNR)/6_final.odb
+
+$(ECO)_equiv: private RTL_FILES := $(ECO_RTL_FILES)
+$(ECO)_equiv: $(ECO_PNR)/6_final.v $(ECO_RTL_FILES)
+	$(call equivalence,$(ECO_BUILD)/equiv,$<)
 
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
