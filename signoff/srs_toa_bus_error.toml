@@ -105,3 +105,16 @@ reason = "bit 0 of a response is 0 in both OKAY and SLVERR"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "the byte offset of a 32-bit register address, and data bits above the widest register field (bit 25)"
+
+# bounds of the ECO, derived in srs_toa specification, section Release 1.1
+[[goal]]
+figure = "cells_added"
+max = 26
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 50
