@@ -31,7 +31,7 @@ SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
 .PHONY: all synth floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
-	bus_error_equiv picture views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
+	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
 all: final bus_error views
@@ -198,6 +198,15 @@ picture: $(PNR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/layout.png \
 		-rd width=840 -rd height=560 -r flow/picture.py
 
+# the ECO window of release 1.1 (magenta), with the added cells outlined
+ECO_PICTURE_BOX := 102 121 192.78 128.52
+ECO_WINDOW = $(shell sed -n 's/^window \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) um.*/\1 \2 \3 \4/p' $(ECO_PNR)/reports/5_eco_summary.rpt 2>/dev/null)
+
+picture_$(ECO): $(ECO_PNR)/6_final.gds flow/picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(ECO)_window.png \
+		-rd width=1200 -rd height=110 -rd box="$(ECO_PICTURE_BOX)" -rd frame="$(ECO_WINDOW)" -rd marks=$(ECO_PNR)/6_final.def \
+		-rd prefix=$(ECO)_ -rd lefs="$(LEF_FILES)" -r flow/picture.py
+
 # hand-off views
 # Every mode and corner is timed in a session of its own. The constraints are first resolved on
 # the layout, and the timing models and reports then read the resolved files. make views also
@@ -326,6 +335,7 @@ signoff_$(ECO): $(ECO_NETLIST) $(ECO_PNR)/6_final.gds $(ECO_BUILD)/scan/files.f 
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(ECO_BUILD)/clock_gating.log),$(ECO)_clock_gating)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(ECO_BUILD)/clock_balance.log),$(ECO)_clock_balance)
 	@$(call own_check,CHECK_STAGE=6_final $(call place_and_route,scripts/check_floorplan.tcl,$(ECO_BUILD)/floorplan.log),$(ECO)_floorplan)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(ECO)_equiv,$(ECO)_equiv)
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.

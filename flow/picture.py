@@ -22,6 +22,42 @@ while not iterator.at_end():
 
 view.max_hier()
 view.zoom_fit()
+
+# a detail, with the cells of one prefix outlined from the DEF and the cell LEF
+if "box" in globals():
+    x0, y0, x1, y1 = (float(value) for value in box.split())
+    view.zoom_box(pya.DBox(x0, y0, x1, y1))
+if "frame" in globals():
+    outline = pya.Marker(view)
+    outline.set(pya.DBox(*(float(value) for value in frame.split())))
+    outline.color = 0xff00ff
+    outline.frame_color = 0xff00ff
+    outline.line_width = 2
+if "marks" in globals():
+    sizes = {}
+    for lef_file in lefs.split():
+        macro = None
+        for line in open(lef_file):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    units = 1000.0
+    kept = []
+    for line in open(marks):
+        words = line.split()
+        if words[:1] == ["UNITS"]:
+            units = float(words[3])
+        if len(words) > 7 and words[0] == "-" and words[1].startswith(prefix) and words[4] in ("PLACED", "FIXED"):
+            cell_width, cell_height = sizes[words[2]]
+            x, y = float(words[6]) / units, float(words[7]) / units
+            marker = pya.Marker(view)
+            kept.append(marker)
+            marker.set(pya.DBox(x, y, x + cell_width, y + cell_height))
+            marker.color = 0xffffff
+            marker.frame_color = 0xffffff
+            marker.line_width = 2
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
