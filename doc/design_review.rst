@@ -206,7 +206,9 @@ Release 1.1
        the AXI slave, and the window is refilled. The freeze keeps every
        functional 1.0 cell's place and master, with filler and decap
        excepted by name. Timing repair sizes or adds ECO cells only.
-     - ECO_FROZEN_PLACEHOLDER
+     - Run 08, level ``srs_toa_bus_error``: the frozen check (24
+       cells added, none removed, resized or moved, 48 nets rerouted, within
+       the goals) and the placement check
    * - E2
      - In 1.0 ``bresp`` and ``rresp`` are tied, so the 1.0 timing model has
        no arc to them, and an SoC timed with it never times the new ``aclk``
@@ -217,7 +219,9 @@ Release 1.1
        netlist, SPEF, GDS and chain file are reissued, and the integration
        notes name the new arcs and the chain lengths. 1.1 adds no register,
        so every chain keeps its 1.0 length.
-     - ECO_VIEWS_PLACEHOLDER
+     - Run 08, level ``srs_toa_bus_error``: the rebuilt check (the
+       1.1 LEF equals the committed 1.0 one, the 1.1 models their own
+       committed copies) and the shift simulation through all eight chains
    * - E3
      - The interface specification said that every response is OKAY, so a
        testbench written from it could not check 1.1, and an errored write
@@ -227,7 +231,8 @@ Release 1.1
      - srs_toa interface, section Release 1.1, gives the response of every
        address class and its rows among requests that meet and transfers cut
        by a reset. Each part names the release that it governs.
-     - ECO_BENCH_PLACEHOLDER
+     - Testbench runs axi, commit, reset_axi and reset_core of the
+       1.1 patch, which fail on the 1.0 RTL
    * - E4
      - A response flag loaded at the address handshake on the slave's gated
        leaf is not opened during ``aresetn``, so after power-up ``rresp[1]``
@@ -235,11 +240,12 @@ Release 1.1
      - Low
      - No flag register. The response bit is the held address decoded and
        qualified by the valid output, which the reset clears.
-     - ECO_XCHECK_PLACEHOLDER
+     - Four-state check of the 1.1 sources, which checks both
+       response outputs, run 08
    * - E5
      - The new level has no locked limits file of its own, so its own
        targets would stand unlocked.
      - Low
      - No change. The ECO's configuration includes the locked 1.0 limits and
        holds its own targets on the figures of the freeze.
-     - ECO_LOCK_PLACEHOLDER
+     - Lock check of ``srs_toa_bus_error``, run 08

@@ -10,7 +10,68 @@ registers are specified in srs_toa interface and srs_toa specification. The
 outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
 
 Measured figures in this note come from run 07, the release sign-off of
-commit 0e77fb3, which passed with the release bars.
+commit 0e77fb3, which passed with the release bars, except in Release 1.1.
+
+
+Release 1.1
+===========
+
+Release 1.1 answers an AXI access to an address without a register with
+SLVERR (srs_toa interface, section Release 1.1). It was made as a functional
+ECO on the routed 1.0 layout, so the block keeps its outline, pins, pin order,
+supply straps, abstract, clocks and budgets, and every 1.0 cell keeps its
+place and master. What changes for the SoC is listed here. Everything else in
+this note holds for both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.1 against 1.0
+   * - Abstract ``srs_toa.lef``
+     - The same file. The sign-off of 1.1 compares its abstract with the
+       committed 1.0 one.
+   * - Timing models
+     - Reissued as ``views/bus_error/srs_toa_SS.lib``, ``_TT.lib`` and
+       ``_FF.lib``. ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` gain a
+       rising-edge arc from ``aclk`` and an arc from ``aresetn``, where 1.0
+       had a constant. The SoC must time its paths from these bits, for
+       example into the error logic of its interconnect, with the 1.1
+       models.
+   * - Netlist, SPEF, GDS, constraints, reports
+     - Reissued by ``make views`` into ``build/bus_error/views/``
+   * - Scan chains ``srs_toa_chains.txt``
+     - Reissued. No register was added, so the eight chains keep their 985
+       flops each and their order, and 1.0 test patterns still apply.
+
+.. list-table:: Response outputs, release 1.1 timing models
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock to output, at the smallest load of the table
+     - SS
+     - TT
+     - FF
+   * - ``s_axi_bresp[1]``
+     - 406 ps
+     - 296 ps
+     - 232 ps
+   * - ``s_axi_rresp[1]``
+     - 406 ps
+     - 297 ps
+     - 233 ps
+   * - ``s_axi_bvalid`` (for comparison)
+     - 433 ps
+     - 316 ps
+     - 248 ps
+
+The response bits are driven by their 1.0 output buffers and meet the 1.0 ns
+output budget of the AXI ports. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
+stay tied low. The ECO added 24 cells (decode, an AND gate and four hold
+buffers for each response) and rerouted 48 nets inside a window of
+83.73 x 2.16 um along the north edge. Its sign-off figures are those of run
+08 in the run records.
 
 
 Pins
