@@ -391,8 +391,8 @@ test:
 	@$(call ci_step,$(MAKE) equiv,equivalence)
 	@$(call ci_step,$(MAKE) early,signoff_early)
 	@$(call ci_step,CHECK_STAGE=3_place $(call place_and_route,scripts/check_floorplan.tcl,$(PNR)/check_floorplan.log),floorplan)
-	@$(call ci_step,$(MAKE) $(ECO)_sources && signoff run signoff/$(ECO_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(ECO),signoff_$(ECO)_function)
-	@$(call ci_step,$(MAKE) $(ECO)_synth && signoff run signoff/$(ECO_LEVEL).toml --early $(ECO_NETLIST) -j $(NUM_THREADS) --out $(BUILD)/signoff_early_$(ECO),signoff_$(ECO)_early)
+	@$(call ci_step,$(MAKE) -s $(ECO)_sources && signoff run signoff/$(ECO_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(ECO),signoff_$(ECO)_function)
+	@$(call ci_step,$(MAKE) -s $(ECO)_synth && signoff run signoff/$(ECO_LEVEL).toml --early $(ECO_NETLIST) -j $(NUM_THREADS) --out $(BUILD)/signoff_early_$(ECO),signoff_$(ECO)_early)
 	@echo "$$(( 9 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 

@@ -679,6 +679,12 @@ Open items
        chains were checked by tracing and by a shift simulation.
      - No test patterns or fault coverage exist. Pattern generation is left to
        the SoC.
+   * - In release 1.1 the sign-off could not decide the equivalence of 36
+       registers of three lane multipliers between the 1.1 netlist and the
+       resynthesized RTL. The project's own proof of the 1.1 netlist against
+       the patched RTL passed.
+     - Release 1.1 is not signed off by the sign-off command. Its netlist is
+       proved equivalent only by the project's own check.
    * - There is no timing model of the ``shift`` mode, and ``scan_en`` has
        no arcs in the models.
      - Shift timing at the SoC rests on the resolved ``shift`` SDC and the

@@ -24,3 +24,28 @@ srs_toa,setup_slack_ns,0.03996
 srs_toa,synth_cells,54480
 srs_toa,timed_endpoints,33162
 srs_toa,wire_length_um,306253
+srs_toa_bus_error,bench_group_cycles,116490
+srs_toa_bus_error,bench_group_latency,59068
+srs_toa_bus_error,bench_queued_latency,59054
+srs_toa_bus_error,bench_stall_directed_long_added_cycles,6319
+srs_toa_bus_error,bench_stall_directed_long_stalled_cycles,6319
+srs_toa_bus_error,bench_stall_directed_short_added_cycles,4215
+srs_toa_bus_error,bench_stall_directed_short_stalled_cycles,4215
+srs_toa_bus_error,bench_stall_long_added_cycles,56
+srs_toa_bus_error,bench_stall_long_stalled_cycles,56
+srs_toa_bus_error,bench_stall_short_added_cycles,218
+srs_toa_bus_error,bench_stall_short_stalled_cycles,218
+srs_toa_bus_error,bench_ue_cycles,6550
+srs_toa_bus_error,cell_area_um2,8367.68
+srs_toa_bus_error,core_area_um2,23138.5
+srs_toa_bus_error,die_area_um2,24776.1
+srs_toa_bus_error,excepted_endpoints,516
+srs_toa_bus_error,exceptions,10
+srs_toa_bus_error,hold_slack_ns,0.00699
+srs_toa_bus_error,max_delays_ns,13
+srs_toa_bus_error,period_ns,1
+srs_toa_bus_error,power_mw,55.5461
+srs_toa_bus_error,setup_slack_ns,0.03996
+srs_toa_bus_error,synth_cells,54529
+srs_toa_bus_error,timed_endpoints,33166
+srs_toa_bus_error,wire_length_um,306495

@@ -1,6 +1,6 @@
 # srs_toa
 
-Release 1.0.
+Release 1.1.
 
 `srs_toa` estimates the time of arrival of up to eight UEs that share one comb of an NR positioning
 SRS occasion, for a positioning base-station receiver. It despreads the comb subcarriers of two
@@ -10,18 +10,26 @@ hypotheses with eight correlator lanes, strongest first, cancelling every detect
 samples before it searches the next. It is one flat ASAP7 block with a 1.0 GHz core clock, a
 synchronous 500 MHz AXI4-Lite control port and full scan.
 
+Release 1.1 answers an AXI access to an address without a register with SLVERR, where release 1.0
+answered OKAY (interface, section Release 1.1). It is a functional ECO on the routed 1.0 layout: the
+1.0 RTL, bench and scripts are unchanged and still rebuild the 1.0 layout with the digests of the release, the RTL and
+bench changes are patches in `eco/bus_error/`, and a layout script adds 24 cells in a window along the
+north edge without moving, resizing or removing any 1.0 cell. Outline, pins and abstract are those of
+1.0. The two releases are signed off as two levels, `srs_toa` (1.0) and `srs_toa_bus_error` (1.1).
+
 ![Routed layout](doc/layout.png)
 
 The routed block, signal layers M2 to M5 (`make picture`): the SRAMs in two rows on the west side with
 their pin channels, the sample band between the rows, and the lanes, detect and result in the east part.
 
-## Targets and results
+## Targets and results, release 1.0 (level `srs_toa`)
 
 Every figure comes from run 07, the release sign-off of commit 0e77fb3 with the sign-off command's
 release bars, which ended in **SIGNOFF PASS**, and from the project's own checks of the same run, unless
-the row says otherwise. Run 06 (54af36d), the closure run, gave the same figures from the same layout. The RTL is frozen at
-commit 3b2ac1e and the outline at 761fe93. Figures that involve the SRAM rest on its typical-only timing
-and power views and are estimates.
+the row says otherwise. Run 06 (54af36d), the closure run, and run 08 (94d8b18), the record run of
+release 1.1, gave the same figures from the same layout, and run 08 again ended in **SIGNOFF PASS** for
+this level. The RTL is frozen at commit 3b2ac1e and the outline at 761fe93. Figures that involve the
+SRAM rest on its typical-only timing and power views and are estimates.
 
 | Target | Required | Measured | Status |
 | --- | --- | --- | --- |
@@ -47,9 +55,53 @@ and power views and are estimates.
 The `cells` setting of the sign-off limits (100,000) is a ceiling on synthesis, not the planned size
 (specification, section Passes and throughput).
 
+## Targets and results, release 1.1 (level `srs_toa_bus_error`)
+
+Every figure comes from run 08, the record run of commit 94d8b18, in which this level ended in
+**SIGNOFF OPEN**: every check passed except equivalence, which stands open as a fault of the sign-off
+command (below). **Release 1.1 is therefore not signed off.** The level includes the locked limits of
+1.0, so every target of the table above applies, and only the rows that the ECO moves or adds are
+listed. The rest equal release 1.0's.
+
+| Target | Required | Measured | Status |
+| --- | --- | --- | --- |
+| Response of an address without a register | SLVERR, no register changed, read data 0 | twelve patched testbench runs pass and fail four runs on the 1.0 RTL; four-state check of the responses passes | met |
+| Core clock, setup | 1.0 GHz | +40.0 ps (func, SS), as 1.0 | met |
+| Hold | met at SS and FF | +7.0 ps (FF, both modes), +22.7 ps on `s_axi_bresp[1]` without reconvergence credit | met |
+| Added cells (goal) | at most 26 | 24 | met |
+| Removed 1.0 cells (goal) | 0 | 0, and none resized or moved | met |
+| Rerouted nets (goal) | at most 50 | 48 | met |
+| Freeze | ports, pins, pin order, outline, placement, clock tree | `frozen` passes with 0 changes on each | met |
+| Abstract | equal to 1.0's | the `rebuilt` check passes against the committed 1.0 LEF | met |
+| Scan | 8 chains | 8 chains of 985 flops, as 1.0; shift simulation passes | met |
+| Static IR drop, power | at most 3% per rail | 0.65% on VDD at 55.55 mW (TT, workload) | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.8%; 30 of 30 and 20 of 20 | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met |
+| Equivalence | the final netlist proved against the resynthesized RTL | 36 of 7,889 registers undecided by the sign-off; the project's proof against the patched RTL passes | open, `tool:` |
+
 ## Closed and open
 
-Closed in this release, with the figures of run 07:
+Release 1.1, with the figures of run 08:
+
+- An access to an address without a register is answered with SLVERR (interface, section Release 1.1).
+  No port, clock, budget or register changes, and the response timing in cycles is that of 1.0.
+- The ECO adds 24 cells (decode, an AND gate and four hold buffers for each response) in a window of
+  83.73 x 2.16 um, freed of filler and decap and refilled, and reroutes 48 nets. The 1.0 layout is
+  rebuilt from unchanged scripts and compared with the release digests before the ECO starts.
+- The timing models gain the `aclk` arcs of `s_axi_bresp[1]` and `s_axi_rresp[1]` and are reissued in
+  `views/bus_error/`. The LEF is that of 1.0.
+
+Open in release 1.1:
+
+- Equivalence of the 1.1 netlist with the resynthesized patched RTL (the sign-off's `equiv`) leaves 36
+  registers of three lane multipliers undecided, because synthesis maps the multipliers anew on any RTL
+  change and the check's solver stops at a fixed conflict limit. It is listed in `signoff/pending` as a
+  fault of the sign-off command. The project's own proof (`make bus_error_equiv`, guided by the 1.0
+  synthesis) proves the 1.1 netlist equal to the patched RTL, and the sign-off's `rtl` check passes.
+- No mutant of the sign-off's draw falls in the new decode. The new checks were seen to fail on faulty
+  copies of the RTL (testbench notes, section Release 1.1).
+
+Closed in release 1.0, with the figures of run 07:
 
 - The SRAMs are clocked from a spine of their own ahead of their launch registers. With the narrower
   hold repair this took the hold buffers from 6,228 (run 04) to 4,235 (runs 06 and 07, run record
@@ -59,7 +111,7 @@ Closed in this release, with the figures of run 07:
 - The project's SRAM model has a directed access test.
 - The hand-off views are compared with committed copies by the sign-off.
 
-Open, none of them a miss of a target:
+Open since release 1.0, none of them a miss of a target:
 
 - The SRAM figures (read path, power, drop) rest on the kit's typical-only views, and the GDS holds the
   SRAMs as empty cells, so DRC and LVS took them as black boxes.
@@ -90,7 +142,9 @@ Open, none of them a miss of a target:
 | Scan chains | `srs_toa_chains.txt` |
 
 The LEF and the three timing models are committed under `views/` and the sign-off compares them with
-the ones just built. The integration notes (`doc/integration.rst`) are the reference for the integrator.
+the ones just built. `make views` also builds the same set for release 1.1 into `build/bus_error/views/`,
+whose timing models are committed under `views/bus_error/` and whose LEF is compared with the 1.0 one.
+The integration notes (`doc/integration.rst`) are the reference for the integrator.
 
 ## Tools needed
 
@@ -109,18 +163,21 @@ The test command, which CI runs on a clean checkout through `.ci/run`:
 
 It runs the model's self-checks, the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the SRAM model test, synthesis and the flow through placement, equivalence of the
-placed netlist with the RTL, the early sign-off on the placed layout, and the floorplan and scan check.
-It ends with a line `N passed, N failed`.
+placed netlist with the RTL, the early sign-off on the placed layout, the floorplan and scan check, and
+for release 1.1 the `lock`, `design` and `bench` checks and the early sign-off on its synthesized
+netlist. It ends with a line `N passed, N failed`.
 
 | Target | Result |
 | --- | --- |
 | `make final` | synthesis, floorplan, power grid, placement with scan, clock tree, routing, ECO, finishing and the GDS, in `build/` |
 | `make` | `make final` and `make views` |
 | `make views` | the hand-off views in `build/views/`, and the committed copies in `views/` |
-| `make signoff` | the views, the whole sign-off, then the project's own checks |
+| `make bus_error` | the patched copy of the sources, its synthesis, the release digest check of the 1.0 layout, the ECO stage and the 1.1 GDS, in `build/bus_error/` |
+| `make signoff` | both levels, 1.0 then 1.1: the views, the whole sign-off, then the project's own checks |
+| `make bus_error_sim`, `make bus_error_xcheck`, `make bus_error_equiv` | the patched testbench, the four-state check and the equivalence proof of release 1.1 |
 | `make sim`, `make sram_model` | every testbench run in the project's simulator, the SRAM model test |
 | `make equiv`, `make early` | equivalence of the placed netlist, early sign-off of the placed layout |
-| `make picture` | `doc/layout.png` from the GDS |
+| `make picture`, `make picture_bus_error` | `doc/layout.png` from the GDS, `doc/bus_error_window.png` of the ECO window |
 
 A stage is redone when the content of its inputs changes. `build/` may be a link to a folder elsewhere.
 
@@ -133,11 +190,12 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 | `model/` | bit-exact reference model, group latency, physical channel stimulus, case generator and self-checks |
 | `tests/cases/` | generated test vectors (configuration, samples, expected result beats and latencies) |
 | `tb/` | top-level testbench, SRAM model test, four-state reset check, scan shift bench |
+| `eco/bus_error/` | release 1.1: the RTL and testbench patches and the design file of the level |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, hand-off views and picture, one script a stage |
+| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, the release 1.1 ECO, hand-off views and picture, one script a stage |
 | `scripts/` | the project's own checks (floorplan, Vt share, clock gating, clock balance, scan chains) and the hold buffer report |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `views/` | committed abstract and timing models, written by `make views` |
+| `views/` | committed abstract and timing models, written by `make views`, with those of release 1.1 in `views/bus_error/` |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
 | `runs/` | run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
