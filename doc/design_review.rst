@@ -205,23 +205,25 @@ Release 1.1
      - Filler and decap only are removed, inside a bounded window next to
        the AXI slave, and the window is refilled. The freeze keeps every
        functional 1.0 cell's place and master, with filler and decap
-       excepted by name. Timing repair sizes or adds ECO cells only.
+       left out of its counts. Hold delay is added as ECO buffers only, and no
+       repair runs over the design.
      - Run 08, level ``srs_toa_bus_error``: the frozen check (24
        cells added, none removed, resized or moved, 48 nets rerouted, within
-       the goals) and the placement check
+       the goals) and the sign-off's placement check of the 1.1 layout
    * - E2
      - In 1.0 ``bresp`` and ``rresp`` are tied, so the 1.0 timing model has
        no arc to them, and an SoC timed with it never times the new ``aclk``
        paths. A response register scanned into a chain would also lengthen
-       that chain and break the 1.0 test patterns.
+       that chain and change the chain order that the SoC's pattern
+       generation reads.
      - Medium
      - The 1.1 LEF is shown equal to the 1.0 one. The timing models,
        netlist, SPEF, GDS and chain file are reissued, and the integration
        notes name the new arcs and the chain lengths. 1.1 adds no register,
        so every chain keeps its 1.0 length.
      - Run 08, level ``srs_toa_bus_error``: the rebuilt check (the
-       1.1 LEF equals the committed 1.0 one, the 1.1 models their own
-       committed copies) and the shift simulation through all eight chains
+       1.1 LEF equals the committed 1.0 one, the 1.1 models lie within 1% of
+       their own committed copies) and the shift simulation through all eight chains
    * - E3
      - The interface specification said that every response is OKAY, so a
        testbench written from it could not check 1.1, and an errored write
@@ -234,8 +236,8 @@ Release 1.1
      - Testbench runs axi, commit, reset_axi and reset_core of the
        1.1 patch, which fail on the 1.0 RTL
    * - E4
-     - A response flag loaded at the address handshake on the slave's gated
-       leaf is not opened during ``aresetn``, so after power-up ``rresp[1]``
+     - A response flag register on the handshake-gated clock of the address
+       gets no clock edge during ``aresetn``, so after power-up ``rresp[1]``
        and ``bresp[1]`` stay unknown until the first access.
      - Low
      - No flag register. The response bit is the held address decoded and

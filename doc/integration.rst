@@ -19,9 +19,16 @@ Release 1.1
 Release 1.1 answers an AXI access to an address without a register with
 SLVERR (srs_toa interface, section Release 1.1). It was made as a functional
 ECO on the routed 1.0 layout, so the block keeps its outline, pins, pin order,
-supply straps, abstract, clocks and budgets, and every 1.0 cell keeps its
-place and master. What changes for the SoC is listed here. Everything else in
-this note holds for both releases.
+supply straps, abstract, clocks and budgets, and every 1.0 cell other than
+filler and decap keeps its place and master. What changes for the SoC is
+listed here. Everything else in this note holds for both releases, and its
+measured figures are those of 1.0 (run 07). The figures of 1.1 in this
+section come from run 08.
+
+Release 1.1 keeps the ID value 0x5352_5401 and the file and cell names of
+1.0, so software cannot tell the releases apart by a register, and the views
+of the two releases differ only by their folder (``build/bus_error/views/``
+and ``views/bus_error/`` for 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -43,9 +50,10 @@ this note holds for both releases.
      - Reissued by ``make views`` into ``build/bus_error/views/``
    * - Scan chains ``srs_toa_chains.txt``
      - Reissued. No register was added, so the eight chains keep their 985
-       flops each and their order, and 1.0 test patterns still apply.
+       flops each and their order. The 24 new cells are combinational and
+       must be included when the SoC generates its test patterns.
 
-.. list-table:: Response outputs, release 1.1 timing models
+.. list-table:: Response outputs, release 1.1 timing models of run 08
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -67,7 +75,9 @@ this note holds for both releases.
      - 248 ps
 
 The response bits are driven by their 1.0 output buffers and meet the 1.0 ns
-output budget of the AXI ports. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
+output budget of the AXI ports. At sign-off in run 08 the worst output hold
+slack of the block was +22.7 ps at FF, from ``bvalid`` to ``s_axi_bresp[1]``,
+and setup is met at every corner. ``s_axi_bresp[0]`` and ``s_axi_rresp[0]``
 stay tied low. The ECO added 24 cells (decode, an AND gate and four hold
 buffers for each response) and rerouted 48 nets inside a window of
 83.73 x 2.16 um along the north edge. Its sign-off figures are those of run
@@ -681,10 +691,15 @@ Open items
        the SoC.
    * - In release 1.1 the sign-off could not decide the equivalence of 36
        registers of three lane multipliers between the 1.1 netlist and the
-       resynthesized RTL. The project's own proof of the 1.1 netlist against
-       the patched RTL passed.
+       resynthesized RTL in run 08. The project's own proof of the 1.1
+       netlist against the patched RTL passed with ``scan_en`` at 0.
      - Release 1.1 is not signed off by the sign-off command. Its netlist is
        proved equivalent only by the project's own check.
+   * - In release 1.1 the sign-off DRC of run 08 did not cover the write
+       decode or the read hold buffers, and 1.1 adds one stock marker
+       (``V5.M6.AUX.2``) on the new wire from ``write_addr[0]``.
+     - A DRC of the SoC over the whole block is the first to check these
+       cells.
    * - There is no timing model of the ``shift`` mode, and ``scan_en`` has
        no arcs in the models.
      - Shift timing at the SoC rests on the resolved ``shift`` SDC and the

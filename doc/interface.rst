@@ -16,9 +16,9 @@ srs_toa specification, sections Arithmetic and Passes and throughput.
 
 This document governs release 1.0, signed off as the level ``srs_toa``, and
 release 1.1, signed off as the level ``srs_toa_bus_error``. The two releases
-differ only in the AXI response to an address where no register is. Every
-section below Release 1.1 holds for both releases except where it names
-release 1.0, and section Release 1.1 governs release 1.1 alone.
+differ only in the AXI response to an address where no register is. Section
+Release 1.1 governs release 1.1 alone, and every other section holds for both
+releases except where it names release 1.0.
 
 
 Ports

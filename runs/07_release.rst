@@ -24,10 +24,11 @@ sign-off report equals that of run 06, and the record check compared 27 of them 
    pass clock_gating
    pass clock_balance
 
-The released layout has these digests, written by ``scripts/layout_digest.py`` (the DEF as written, and the
-GDS with the time stamps of its library and structure records cleared). They are committed as
+The released layout has these digests, taken after this run at 07d063e by ``scripts/layout_digest.py``
+from the kept layouts of run 06 and of this run, which give the same two values (the DEF as written, and
+the GDS with the time stamps of its library and structure records cleared). They are committed as
 ``runs/release_1.0.sha256``, and the build compares every rebuilt 1.0 layout with them before release 1.1
-starts from it. The 1.0 layouts of run 06 and of this run give the same two digests.
+starts from it.
 
 .. code-block:: text
 

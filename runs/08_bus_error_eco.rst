@@ -30,8 +30,8 @@ buffers of ``s_axi_rresp[1]`` and ``s_axi_bresp[1]`` with their tie nets, the qu
 heads of the port hold chains, and the ten held address registers of each channel. One register,
 ``write_addr[0]``, lies 60 um south of the slave's other registers and outside the window, and is wired
 in from there. The window, 105.808 to 189.540 um by 124.200 to 126.360 um (83.73 x 2.16 um, eight rows),
-lost 320 filler and decap cells, took the 24 new cells and was refilled. 303 of the refill cells came
-back as they were and 17 are new.
+lost 320 filler and decap cells, took the 24 new cells and was refilled with 320 cells, 303 of them as
+before and 17 new.
 
 .. list-table:: Cells added
    :header-rows: 1
@@ -132,15 +132,16 @@ macro inputs, and left 36 registers undecided with no counterexample:
    ERROR equiv        5 of 6 items passed, 1845 s
            error registers: 36 of 7889 registers' next states are undecided: g_lane[2].u_lane.product_qd[10], ...
 
-Three attempts did not change that. With ``patience = 4`` in a copy of the configuration, the check ran
+Three attempts did not change that. They ran outside the sign-off, on scratch copies at d2ee24e. With
+``patience = 4`` in a copy of the configuration, the check ran
 its solver with the same limit of 50,000 conflicts (``&fraig -x -C 50000; &sat -a -z -C 50000``).
 Synthesis of the patched copy with its operators built as in the 1.0 run (152 of 157 operators followed)
 left the same 36 registers undecided in 670 s. A one-line change of the RTL, unrelated to the lanes,
 changed the mapped cones of 514 of the 568 product registers, so no wording of the patch keeps the
 multipliers as they were. The item is listed as a fault of the command with its figure. The project's
 proof of the 1.1 netlist against the patched RTL (``make bus_error_equiv``), guided by the inner stages
-of the 1.0 synthesis from which the netlist descends, ended EQUIVALENT, and with the 1.0 netlist in its
-place it fails on ``s_axi_rresp[1]``. The sign-off's ``rtl`` check of the 1.1 netlist against the
+of the 1.0 synthesis from which the netlist descends, passed with ``scan_en`` at 0, and with the 1.0
+netlist in its place it fails on ``s_axi_rresp[1]``. The sign-off's ``rtl`` check of the 1.1 netlist against the
 patched RTL passed.
 
 Release digest
@@ -164,7 +165,7 @@ Failed or not checked
 - The sign-off's equivalence of 1.1, as above.
 - No mutant of the sign-off's draw fell in the new decode or response lines, so the mutant score says
   nothing about them. The patched testbench was seen to fail on six faulty copies of the RTL instead
-  (testbench notes, section Release 1.1).
+  (Testbench, section Release 1.1).
 - The DRC deck ran on 52 of the die's 260 windows. Its stock markers show that these covered the
   ECO window from x = 115.7 to 154.0 um, which holds the read decode, the write hold buffers and the
   write valid gate, but not the write decode (x = 109 to 113 um) or the read hold buffers (x = 187 um).

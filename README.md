@@ -11,11 +11,12 @@ samples before it searches the next. It is one flat ASAP7 block with a 1.0 GHz c
 synchronous 500 MHz AXI4-Lite control port and full scan.
 
 Release 1.1 answers an AXI access to an address without a register with SLVERR, where release 1.0
-answered OKAY (interface, section Release 1.1). It is a functional ECO on the routed 1.0 layout: the
-1.0 RTL, bench and scripts are unchanged and still rebuild the 1.0 layout with the digests of the release, the RTL and
-bench changes are patches in `eco/bus_error/`, and a layout script adds 24 cells in a window along the
-north edge without moving, resizing or removing any 1.0 cell. Outline, pins and abstract are those of
-1.0. The two releases are signed off as two levels, `srs_toa` (1.0) and `srs_toa_bus_error` (1.1).
+answered OKAY (interface, section Release 1.1). It is a functional ECO on the routed 1.0 layout. The
+1.0 RTL, bench and scripts are unchanged and still rebuild the 1.0 layout with the digests of the
+release. The RTL and bench changes are patches in `eco/bus_error/`. A layout script adds 24 cells in a
+window along the north edge, where it replaces filler and decap, and moves, resizes or removes no other
+1.0 cell. Outline, pins and abstract are those of 1.0. The two releases are signed off as two levels,
+`srs_toa` (1.0) and `srs_toa_bus_error` (1.1).
 
 ![Routed layout](doc/layout.png)
 
@@ -27,8 +28,8 @@ their pin channels, the sample band between the rows, and the lanes, detect and 
 Every figure comes from run 07, the release sign-off of commit 0e77fb3 with the sign-off command's
 release bars, which ended in **SIGNOFF PASS**, and from the project's own checks of the same run, unless
 the row says otherwise. Run 06 (54af36d), the closure run, and run 08 (94d8b18), the record run of
-release 1.1, gave the same figures from the same layout, and run 08 again ended in **SIGNOFF PASS** for
-this level. The RTL is frozen at commit 3b2ac1e and the outline at 761fe93. Figures that involve the
+release 1.1, gave the same figures from the same layout, and run 08 (without the release bars) again
+ended in **SIGNOFF PASS** for this level. The RTL is frozen at commit 3b2ac1e and the outline at 761fe93. Figures that involve the
 SRAM rest on its typical-only timing and power views and are estimates.
 
 | Target | Required | Measured | Status |
@@ -61,13 +62,15 @@ Every figure comes from run 08, the record run of commit 94d8b18, in which this 
 **SIGNOFF OPEN**: every check passed except equivalence, which stands open as a fault of the sign-off
 command (below). **Release 1.1 is therefore not signed off.** The level includes the locked limits of
 1.0, so every target of the table above applies, and only the rows that the ECO moves or adds are
-listed. The rest equal release 1.0's.
+listed. The other rows were measured again in run 08 and read as for release 1.0, except the size: the
+resynthesized 1.1 reference has 54,529 cells, while the layout keeps the 1.0 netlist with 24 cells
+added. The level has not yet been run with the release bars.
 
 | Target | Required | Measured | Status |
 | --- | --- | --- | --- |
-| Response of an address without a register | SLVERR, no register changed, read data 0 | twelve patched testbench runs pass and fail four runs on the 1.0 RTL; four-state check of the responses passes | met |
+| Response of an address without a register | SLVERR, no register changed, read data 0 | the twelve patched testbench runs pass in the sign-off's two-state build; the four-state check of the responses passes | met |
 | Core clock, setup | 1.0 GHz | +40.0 ps (func, SS), as 1.0 | met |
-| Hold | met at SS and FF | +7.0 ps (FF, both modes), +22.7 ps on `s_axi_bresp[1]` without reconvergence credit | met |
+| Hold | met at SS and FF | +7.0 ps (FF, both modes); worst output port +22.7 ps (`s_axi_bresp[1]`, FF) | met |
 | Added cells (goal) | at most 26 | 24 | met |
 | Removed 1.0 cells (goal) | 0 | 0, and none resized or moved | met |
 | Rerouted nets (goal) | at most 50 | 48 | met |
@@ -76,8 +79,8 @@ listed. The rest equal release 1.0's.
 | Scan | 8 chains | 8 chains of 985 flops, as 1.0; shift simulation passes | met |
 | Static IR drop, power | at most 3% per rail | 0.65% on VDD at 55.55 mW (TT, workload) | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.8%; 30 of 30 and 20 of 20 | met |
-| DRC, LVS | no class of error beyond a stock block's | 0 violations, LVS passes | met |
-| Equivalence | the final netlist proved against the resynthesized RTL | 36 of 7,889 registers undecided by the sign-off; the project's proof against the patched RTL passes | open, `tool:` |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the deck's 52 windows, which cover the ECO window only from x = 115.7 to 154.0 um; LVS passes | met |
+| Equivalence | the final netlist proved against the resynthesized RTL | 36 of the 7,889 registers that the check compares stay undecided; the project's proof against the patched RTL passes with `scan_en` at 0 | open, `tool:` |
 
 ## Closed and open
 
@@ -88,8 +91,8 @@ Release 1.1, with the figures of run 08:
 - The ECO adds 24 cells (decode, an AND gate and four hold buffers for each response) in a window of
   83.73 x 2.16 um, freed of filler and decap and refilled, and reroutes 48 nets. The 1.0 layout is
   rebuilt from unchanged scripts and compared with the release digests before the ECO starts.
-- The timing models gain the `aclk` arcs of `s_axi_bresp[1]` and `s_axi_rresp[1]` and are reissued in
-  `views/bus_error/`. The LEF is that of 1.0.
+- The timing models gain an `aclk` arc and an `aresetn` arc on `s_axi_bresp[1]` and `s_axi_rresp[1]`
+  and are reissued in `views/bus_error/`. The LEF is that of 1.0.
 
 Open in release 1.1:
 
@@ -97,9 +100,13 @@ Open in release 1.1:
   registers of three lane multipliers undecided, because synthesis maps the multipliers anew on any RTL
   change and the check's solver stops at a fixed conflict limit. It is listed in `signoff/pending` as a
   fault of the sign-off command. The project's own proof (`make bus_error_equiv`, guided by the 1.0
-  synthesis) proves the 1.1 netlist equal to the patched RTL, and the sign-off's `rtl` check passes.
+  synthesis) passed in run 08 with `scan_en` at 0, and the sign-off's `rtl` check, which rests partly
+  on random simulation, passed too.
 - No mutant of the sign-off's draw falls in the new decode. The new checks were seen to fail on faulty
-  copies of the RTL (testbench notes, section Release 1.1).
+  copies of the RTL (`tb/README.rst`, section Release 1.1). The four-state runs of the patched testbench
+  (`make bus_error_sim`) are not part of the sign-off or CI.
+- The sign-off DRC of run 08 did not cover the write decode or the read hold buffers, and 1.1 adds one
+  stock marker (`V5.M6.AUX.2`) on the new wire from `write_addr[0]`.
 
 Closed in release 1.0, with the figures of run 07:
 
@@ -170,8 +177,8 @@ netlist. It ends with a line `N passed, N failed`.
 | Target | Result |
 | --- | --- |
 | `make final` | synthesis, floorplan, power grid, placement with scan, clock tree, routing, ECO, finishing and the GDS, in `build/` |
-| `make` | `make final` and `make views` |
-| `make views` | the hand-off views in `build/views/`, and the committed copies in `views/` |
+| `make` | `make final`, `make bus_error` and `make views` |
+| `make views` | the hand-off views of both releases in `build/views/` and `build/bus_error/views/`, and the committed copies in `views/` and `views/bus_error/` |
 | `make bus_error` | the patched copy of the sources, its synthesis, the release digest check of the 1.0 layout, the ECO stage and the 1.1 GDS, in `build/bus_error/` |
 | `make signoff` | both levels, 1.0 then 1.1: the views, the whole sign-off, then the project's own checks |
 | `make bus_error_sim`, `make bus_error_xcheck`, `make bus_error_equiv` | the patched testbench, the four-state check and the equivalence proof of release 1.1 |
