@@ -23,7 +23,9 @@ supply straps, abstract, clocks and budgets, and every 1.0 cell other than
 filler and decap keeps its place and master. What changes for the SoC is
 listed here. Everything else in this note holds for both releases, and its
 measured figures are those of 1.0 (run 07). The figures of 1.1 in this
-section come from run 08.
+section come from run 08, and run 09 rebuilt the same 1.1 layout from a
+clean clone. Release 1.1 is not signed off: with the release bars in run 09
+its sign-off failed on the equivalence item of Open items alone.
 
 Release 1.1 keeps the ID value 0x5352_5401 and the file and cell names of
 1.0, so software cannot tell the releases apart by a register, and the views

@@ -120,6 +120,16 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,368
      - 54,529
+   * - `09 <09_release_1_1.rst>`_
+     - 56e8d7c
+     - release sign-off of both levels (``--release``), 1.0 SIGNOFF PASS, 1.1 SIGNOFF FAIL (equivalence)
+     - +40.0
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 8,368
+     - 54,529
 
 From run 08 on, a row gives the figures of release 1.1. Its cell count is that of the patched RTL
 synthesized again, the reference for equivalence, and not of the layout, which keeps the 1.0 netlist with

@@ -27,10 +27,11 @@ their pin channels, the sample band between the rows, and the lanes, detect and 
 
 Every figure comes from run 07, the release sign-off of commit 0e77fb3 with the sign-off command's
 release bars, which ended in **SIGNOFF PASS**, and from the project's own checks of the same run, unless
-the row says otherwise. Run 06 (54af36d), the closure run, and run 08 (94d8b18), the record run of
-release 1.1, gave the same figures from the same layout, and run 08 (without the release bars) again
-ended in **SIGNOFF PASS** for this level. The RTL is frozen at commit 3b2ac1e and the outline at 761fe93. Figures that involve the
-SRAM rest on its typical-only timing and power views and are estimates.
+the row says otherwise. Run 06 (54af36d), the closure run, run 08 (94d8b18), the record run of release
+1.1, and run 09 (56e8d7c), the release run of 1.1 from a clean clone, gave the same figures from the same
+layout, and run 09 again ended in **SIGNOFF PASS** with the release bars for this level. The RTL is
+frozen at commit 3b2ac1e and the outline at 761fe93. Figures that involve the SRAM rest on its
+typical-only timing and power views and are estimates.
 
 | Target | Required | Measured | Status |
 | --- | --- | --- | --- |
@@ -60,11 +61,13 @@ The `cells` setting of the sign-off limits (100,000) is a ceiling on synthesis, 
 
 Every figure comes from run 08, the record run of commit 94d8b18, in which this level ended in
 **SIGNOFF OPEN**: every check passed except equivalence, which stands open as a fault of the sign-off
-command (below). **Release 1.1 is therefore not signed off.** The level includes the locked limits of
+command (below). Run 09, the release run of 56e8d7c from a clean clone, gave the same layout and
+figures, and with the release bars the same open item made it **SIGNOFF FAIL**. **Release 1.1 is
+therefore not signed off.** The level includes the locked limits of
 1.0, so every target of the table above applies, and only the rows that the ECO moves or adds are
 listed. The other rows were measured again in run 08 and read as for release 1.0, except the size: the
 resynthesized 1.1 reference has 54,529 cells, while the layout keeps the 1.0 netlist with 24 cells
-added. The level has not yet been run with the release bars.
+added.
 
 | Target | Required | Measured | Status |
 | --- | --- | --- | --- |
