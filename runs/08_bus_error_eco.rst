@@ -173,3 +173,6 @@ Failed or not checked
   marker that 1.1 adds (``V5.M6.AUX.2`` at 112.6, 77.1 um) lies on the new wire from ``write_addr[0]``.
 - The fixed reach (40 um) and margin (5 um, one row) of the window suit this layout and are not derived
   from it.
+- ``flow/eco_bus_error.tcl`` repeats six procedures and the DRT-1231 retry of the 1.0 ECO stage
+  (``flow/eco.tcl``), and the channel density of the floorplan check repeats a procedure of
+  ``flow/common.tcl``, because the scripts that build the 1.0 database are kept as they are.
