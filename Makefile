@@ -3,6 +3,7 @@ NUM_THREADS ?= 8
 SEED ?= 1
 
 include tools/tools.mk
+include tools/reference.mk
 
 # kit
 FLOW_HOME ?= /opt/orfs/flow
@@ -30,7 +31,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -131,13 +132,40 @@ $(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/patched ;
 
 $(ECO)_sources: $(ECO_SRC)/patched
 
-$(eval $(call stamp_rule,$(ECO_SYNTH)/inputs.sha256,eco/$(ECO)/design.json $(ECO_RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk))
+# operator choices of the 1.0 synthesis
+# The 1.0 synthesis runs again and writes how it built each operator. Its netlist must equal the
+# one that the 1.0 layout was built from, or the choices are not those of the release.
+CHOICES := $(BUILD)/choices
+REFERENCE_SCRIPTS := tools/synth.tcl tools/tools.mk tools/reference.mk
+
+$(eval $(call stamp_rule,$(CHOICES)/inputs.sha256,design.json $(RTL_FILES) $(SDC) $(REFERENCE_SCRIPTS) tools/synth_choices.tcl))
+
+$(CHOICES)/choices.txt: $(CHOICES)/inputs.sha256 $(NETLIST)
+	$(call synthesize_choices,$(CHOICES))
+	cmp $(CHOICES)/$(TOP).v $(NETLIST) || { echo "the 1.0 synthesis did not repeat its netlist"; rm -f $@; exit 1; }
+
+choices: $(CHOICES)/choices.txt
+
+# The reference builds the operators of the patched copy as the 1.0 synthesis built them, so that
+# the unchanged units keep their arithmetic.
+$(eval $(call stamp_rule,$(ECO_SYNTH)/inputs.sha256,eco/$(ECO)/design.json $(ECO_RTL_FILES) $(SDC) $(REFERENCE_SCRIPTS) tools/synth_like.tcl $(CHOICES)/choices.txt))
 
 $(ECO_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_NETLIST): $(ECO_SYNTH)/inputs.sha256
-	$(call synthesize,$(ECO_SYNTH),)
+	$(call synthesize_like,$(ECO_SYNTH),$(CHOICES)/choices.txt)
 
 $(ECO)_synth: $(ECO_NETLIST)
+
+# which operators the reference built as the 1.0 run, and the products of the lanes in the
+# reference against the 1.0 netlist, by cone size and full adders
+$(ECO_SYNTH)/followed.txt: $(ECO_NETLIST) $(CHOICES)/choices.txt
+	$(call choices_report,$(CHOICES)/choices.txt,$(ECO_SYNTH),$@)
+
+$(ECO_SYNTH)/products.txt: $(ECO_NETLIST) $(NETLIST) scripts/compare_cones.py
+	python3 scripts/compare_cones.py $(NETLIST) $(ECO_NETLIST) --table 'product_(ic|qd|id|qc)\[16\].*/D$$' > $@; \
+		test $$? -le 1
+
+reference_report: $(ECO_SYNTH)/followed.txt $(ECO_SYNTH)/products.txt
 
 # the ECO starts only from a 1.0 database equal to the release
 $(eval $(call stamp_rule,$(ECO_PNR)/5_eco.sha256,$(RELEASE_PNR)/6_final.odb $(SDC) flow/common.tcl flow/eco_$(ECO).tcl tools/tools.mk))
@@ -157,7 +185,7 @@ $(eval $(call gds_rule,$(ECO_PNR)))
 $(ECO): $(ECO_PNR)/6_final.gds $(ECO_NETLIST)
 
 # The ECO netlist descends from the 1.0 synthesis, so its stages guide the proof against the
-# patched RTL. The resynthesized reference of sign-off maps the lanes afresh.
+# patched RTL.
 $(ECO_PNR)/6_final.v: $(ECO_PNR)/6_final.odb
 
 $(ECO)_equiv: private RTL_FILES := $(ECO_RTL_FILES)
@@ -392,10 +420,11 @@ test:
 	@$(call ci_step,$(MAKE) early,signoff_early)
 	@$(call ci_step,CHECK_STAGE=3_place $(call place_and_route,scripts/check_floorplan.tcl,$(PNR)/check_floorplan.log),floorplan)
 	@$(call ci_step,$(MAKE) -s $(ECO)_sources && signoff run signoff/$(ECO_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(ECO),signoff_$(ECO)_function)
+	@$(call ci_step,$(MAKE) -s $(ECO)_sim,$(ECO)_sim)
 	@$(call ci_step,$(MAKE) -s $(ECO)_synth && signoff run signoff/$(ECO_LEVEL).toml --early $(ECO_NETLIST) -j $(NUM_THREADS) --out $(BUILD)/signoff_early_$(ECO),signoff_$(ECO)_early)
-	@echo "$$(( 9 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
+	@echo "$$(( 10 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(ECO_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(CHOICES) $(ECO_BUILD)
