@@ -118,3 +118,25 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 50
+
+# No mutant of the sign-off draw falls in the response decode of release 1.1, so these faults
+# show that the patched bench catches errors there. Each edits the patched copy under build/.
+[[fault]]
+name = "hole_0x004_okay"
+patch = "tests/faults/hole_0x004_okay.patch"
+fails = "bench"
+
+[[fault]]
+name = "ue_write_alias"
+patch = "tests/faults/ue_write_alias.patch"
+fails = "bench"
+
+[[fault]]
+name = "recip_slverr"
+patch = "tests/faults/recip_slverr.patch"
+fails = "bench"
+
+[[fault]]
+name = "bresp_from_read_address"
+patch = "tests/faults/bresp_from_read_address.patch"
+fails = "bench"
