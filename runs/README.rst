@@ -130,10 +130,21 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,368
      - 54,529
+   * - `10 <10_reference_choices.rst>`_
+     - 4cd2809
+     - whole sign-off of both levels (``--record``), 1.1 reference with the 1.0 operator choices and
+       four faults, 1.0 SIGNOFF PASS, 1.1 SIGNOFF OPEN (equivalence)
+     - +40.0
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 8,368
+     - 54,385
 
 From run 08 on, a row gives the figures of release 1.1. Its cell count is that of the patched RTL
-synthesized again, the reference for equivalence, and not of the layout, which keeps the 1.0 netlist with
-24 cells added.
+synthesized again, the reference for equivalence (from run 10 on with the operator choices of the 1.0
+synthesis), and not of the layout, which keeps the 1.0 netlist with 24 cells added.
 
 Cells are the synthesized netlist's (54,480 is the sign-off command's count of the same netlist, 54,488 the
 synthesis report's). Cell area after synthesis counts standard cells only; after placement it includes

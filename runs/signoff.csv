@@ -46,6 +46,6 @@ srs_toa_bus_error,max_delays_ns,13
 srs_toa_bus_error,period_ns,1
 srs_toa_bus_error,power_mw,55.5461
 srs_toa_bus_error,setup_slack_ns,0.03996
-srs_toa_bus_error,synth_cells,54529
+srs_toa_bus_error,synth_cells,54385
 srs_toa_bus_error,timed_endpoints,33166
 srs_toa_bus_error,wire_length_um,306495
