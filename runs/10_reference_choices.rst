@@ -25,14 +25,14 @@ The reference
 
 ``make choices`` runs the 1.0 synthesis again, unchanged, and has it write how it built each
 operator. Its netlist must equal ``build/synth/srs_toa.v``, from which the 1.0 layout descends, byte
-for byte, and at this commit it did. The synthesis of the patched copy reads that file (tools/README,
+for byte, and at this commit it did. The synthesis of the patched copy reads that file (Tools,
 section Files). In runs 08 and 09 the reference was synthesized without it.
 
 The synthesis counts 157 operators in the patched copy and builds 152 of them as the 1.0 file tells
 (``make reference_report`` writes ``build/bus_error/synth/followed.txt``). Two of the five others are
 new: the two address decodes of the register slave. The other three are lanes' 11 x 8 products, which
 are unchanged by the patch. The synthesis states only the count, so the products were found by their
-cones. ``compare_cones.py`` (scripts/README, section Release 1.1) counts the full adders in the cone
+cones. ``compare_cones.py`` (Project checks, section Release 1.1) counts the full adders in the cone
 of bit 16 of each of the 32 product registers. The 1.0 netlist builds 14 of the products with 71 full
 adders and 18 with 60. The reference keeps the count of 29 of them, and changes exactly the three
 products behind the undecided registers:
@@ -67,8 +67,8 @@ other seeds, efforts from low to max, four tries, other goals and periods, conte
 both runs, a register list from the 1.0 netlist and a choices file written right after the build.
 Every one left out the same three products, and three of them left out more operators. Parts of the
 patch alone, and other small edits of the slave, left out up to six products, and a gate from two
-address inputs straight to a port left out none. The builds and their counts are listed in tools/README,
-section Release 1.1 of the log excerpts. Nothing in the reference synthesis was found that keeps
+address inputs straight to a port left out none. The builds and their counts are listed in Log excerpts,
+section Release 1.1. Nothing in the reference synthesis was found that keeps
 these three products as 1.0 built them.
 
 Equivalence before and after
@@ -107,7 +107,7 @@ Faults of the decode
 The level lists four faults, each a patch of the patched copy of ``axil_regs.sv``: a hole at 0x004
 answered OKAY, UE staging writes aliased from 0x840 (answered SLVERR and still written), RECIP
 answered SLVERR, and the write response decoded from the read address. The faults check planted each
-in a copy of the project and saw the bench fail on all four (tb/README, section Release 1.1). The
+in a copy of the project and saw the bench fail on all four (Testbench, section Release 1.1). The
 bench passed on the unchanged copy. Applying the patches by hand needs a ``build/`` that is a real
 folder, because ``patch`` does not follow a link there.
 
