@@ -5,7 +5,7 @@ srs_toa design review
 Findings R1 to R11 come from the review of the plan before design work began.
 S1 to S4 come from the second review, which covered resets, the commit
 handshake, the buffer handover and the tag rules. E1 to E5 come from the review
-of release 1.1, the bus error ECO, and are listed in their own table below. Each row gives the failing
+of release 1.1, the bus error ECO, and E6 from its sign-off. They are listed in their own table below. Each row gives the failing
 case, the fix that srs_toa specification or srs_toa interface now states, and
 the testbench run, model check or flow run that covers it. The model checks
 are those of ``model/check_model.py``.
@@ -234,7 +234,8 @@ Release 1.1
        address class and its rows among requests that meet and transfers cut
        by a reset. Each part names the release that it governs.
      - Testbench runs axi, commit, reset_axi and reset_core of the
-       1.1 patch, which fail on the 1.0 RTL
+       1.1 patch, which fail on the 1.0 RTL, and the four faults of the
+       level, which the sign-off saw caught in run 10
    * - E4
      - A response flag register on the handshake-gated clock of the address
        gets no clock edge during ``aresetn``, so after power-up ``rresp[1]``
@@ -250,4 +251,17 @@ Release 1.1
      - Low
      - No change. The ECO's configuration includes the locked 1.0 limits and
        holds its own targets on the figures of the freeze.
-     - Lock check of ``srs_toa_bus_error``, run 08
+     - Lock check of ``srs_toa_bus_error``, runs 08 and 10
+   * - E6
+     - The reference for equivalence is the patched RTL synthesized again,
+       which builds the unchanged lane multipliers anew, so the sign-off
+       must prove differently built products against the layout, which
+       keeps the 1.0 netlist.
+     - Medium
+     - The reference is synthesized with the operator choices of a rerun
+       of the 1.0 synthesis, which must repeat the 1.0 netlist. It
+       follows 152 of 157 operators. Three unchanged products still come
+       out with 60 full adders where the layout has 71.
+     - Run 10, level ``srs_toa_bus_error``: equivalence open on the 36
+       registers of those three products (a ``tool:`` item); the project's
+       own proof against the patched RTL passes

@@ -23,9 +23,11 @@ supply straps, abstract, clocks and budgets, and every 1.0 cell other than
 filler and decap keeps its place and master. What changes for the SoC is
 listed here. Everything else in this note holds for both releases, and its
 measured figures are those of 1.0 (run 07). The figures of 1.1 in this
-section come from run 08, and run 09 rebuilt the same 1.1 layout from a
-clean clone. Release 1.1 is not signed off: with the release bars in run 09
-its sign-off failed on the equivalence item of Open items alone.
+section come from run 08, run 09 rebuilt the same 1.1 layout from a clean
+clone, and run 10 signed off the same layout against a new reference for
+equivalence. Release 1.1 is not signed off: its sign-off was open on the
+equivalence item of Open items alone in run 10, and with the release bars in
+run 09 it failed on that item.
 
 Release 1.1 keeps the ID value 0x5352_5401 and the file and cell names of
 1.0, so software cannot tell the releases apart by a register, and the views
@@ -693,11 +695,14 @@ Open items
        the SoC.
    * - In release 1.1 the sign-off could not decide the equivalence of 36
        registers of three lane multipliers between the 1.1 netlist and the
-       resynthesized RTL in run 08. The project's own proof of the 1.1
-       netlist against the patched RTL passed with ``scan_en`` at 0.
+       synthesized patched RTL, in run 08 and again in run 10, where the
+       reference was built with the operator choices of the 1.0 synthesis.
+       These three products are built with 71 full adders in the layout and
+       60 in the reference. The project's own proof of the 1.1 netlist
+       against the patched RTL passed with ``scan_en`` at 0.
      - Release 1.1 is not signed off by the sign-off command. Its netlist is
        proved equivalent only by the project's own check.
-   * - In release 1.1 the sign-off DRC of run 08 did not cover the write
+   * - In release 1.1 the sign-off DRC of runs 08 and 10 did not cover the write
        decode or the read hold buffers, and 1.1 adds one stock marker
        (``V5.M6.AUX.2``) on the new wire from ``write_addr[0]``.
      - A DRC of the SoC over the whole block is the first to check these

@@ -28,8 +28,9 @@ their pin channels, the sample band between the rows, and the lanes, detect and 
 Every figure comes from run 07, the release sign-off of commit 0e77fb3 with the sign-off command's
 release bars, which ended in **SIGNOFF PASS**, and from the project's own checks of the same run, unless
 the row says otherwise. Run 06 (54af36d), the closure run, run 08 (94d8b18), the record run of release
-1.1, and run 09 (56e8d7c), the release run of 1.1 from a clean clone, gave the same figures from the same
-layout, and run 09 again ended in **SIGNOFF PASS** with the release bars for this level. The RTL is
+1.1, run 09 (56e8d7c), the release run of 1.1 from a clean clone, and run 10 (4cd2809), the record run
+of the 1.1 reference, gave the same figures from the same layout, and runs 09 and 10 again ended in
+**SIGNOFF PASS** for this level, run 09 with the release bars. The RTL is
 frozen at commit 3b2ac1e and the outline at 761fe93. Figures that involve the SRAM rest on its
 typical-only timing and power views and are estimates.
 
@@ -59,19 +60,20 @@ The `cells` setting of the sign-off limits (100,000) is a ceiling on synthesis, 
 
 ## Targets and results, release 1.1 (level `srs_toa_bus_error`)
 
-Every figure comes from run 08, the record run of commit 94d8b18, in which this level ended in
+Every figure comes from run 10, the record run of commit 4cd2809, in which this level ended in
 **SIGNOFF OPEN**: every check passed except equivalence, which stands open as a fault of the sign-off
-command (below). Run 09, the release run of 56e8d7c from a clean clone, gave the same layout and
-figures, and with the release bars the same open item made it **SIGNOFF FAIL**. **Release 1.1 is
-therefore not signed off.** The level includes the locked limits of
-1.0, so every target of the table above applies, and only the rows that the ECO moves or adds are
-listed. The other rows were measured again in run 08 and read as for release 1.0, except the size: the
-resynthesized 1.1 reference has 54,529 cells, while the layout keeps the 1.0 netlist with 24 cells
-added.
+command (below). Runs 08 (94d8b18) and 09 (56e8d7c, the release run from a clean clone) gave the same
+layout and figures, and in run 09 the release bars made the same open item **SIGNOFF FAIL**. **Release
+1.1 is therefore not signed off.** The level includes the locked limits of 1.0, so every target of the
+table above applies, and only the rows that the ECO moves or adds are listed. The other rows were
+measured again in run 10 and read as for release 1.0, except the size: the 1.1 reference for
+equivalence, the patched RTL synthesized with the operator choices of the 1.0 synthesis, has 54,385
+cells, while the layout keeps the 1.0 netlist with 24 cells added.
 
 | Target | Required | Measured | Status |
 | --- | --- | --- | --- |
-| Response of an address without a register | SLVERR, no register changed, read data 0 | the twelve patched testbench runs pass in the sign-off's two-state build; the four-state check of the responses passes | met |
+| Response of an address without a register | SLVERR, no register changed, read data 0 | the twelve patched testbench runs pass in the sign-off's two-state build and in the project's four-state simulator; the four-state check of the responses passes | met |
+| Faults of the decode | each caught by the testbench | the sign-off's `faults` check caught all four (a hole answered OKAY, a UE write aliased from a hole, RECIP answered SLVERR, the write response decoded from the read address) | met |
 | Core clock, setup | 1.0 GHz | +40.0 ps (func, SS), as 1.0 | met |
 | Hold | met at SS and FF | +7.0 ps (FF, both modes); worst output port +22.7 ps (`s_axi_bresp[1]`, FF) | met |
 | Added cells (goal) | at most 26 | 24 | met |
@@ -83,11 +85,11 @@ added.
 | Static IR drop, power | at most 3% per rail | 0.65% on VDD at 55.55 mW (TT, workload) | met |
 | Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.8%; 30 of 30 and 20 of 20 | met |
 | DRC, LVS | no class of error beyond a stock block's | 0 violations in the deck's 52 windows, which cover the ECO window only from x = 115.7 to 154.0 um; LVS passes | met |
-| Equivalence | the final netlist proved against the resynthesized RTL | 36 of the 7,889 registers that the check compares stay undecided; the project's proof against the patched RTL passes with `scan_en` at 0 | open, `tool:` |
+| Equivalence | the final netlist proved against the synthesized patched RTL | 36 of the 7,889 registers that the check compares stay undecided, in three lane products that the reference builds with 60 full adders for the 71 of the layout; the project's proof against the patched RTL passes with `scan_en` at 0 | open, `tool:` |
 
 ## Closed and open
 
-Release 1.1, with the figures of run 08:
+Release 1.1, with the figures of runs 08 and 10:
 
 - An access to an address without a register is answered with SLVERR (interface, section Release 1.1).
   No port, clock, budget or register changes, and the response timing in cycles is that of 1.0.
@@ -99,16 +101,19 @@ Release 1.1, with the figures of run 08:
 
 Open in release 1.1:
 
-- Equivalence of the 1.1 netlist with the resynthesized patched RTL (the sign-off's `equiv`) leaves 36
-  registers of three lane multipliers undecided, because synthesis maps the multipliers anew on any RTL
-  change and the check's solver stops at a fixed conflict limit. It is listed in `signoff/pending` as a
-  fault of the sign-off command. The project's own proof (`make bus_error_equiv`, guided by the 1.0
-  synthesis) passed in run 08 with `scan_en` at 0, and the sign-off's `rtl` check, which rests partly
-  on random simulation, passed too.
-- No mutant of the sign-off's draw falls in the new decode. The new checks were seen to fail on faulty
-  copies of the RTL (`tb/README.rst`, section Release 1.1). The four-state runs of the patched testbench
-  (`make bus_error_sim`) are not part of the sign-off or CI.
-- The sign-off DRC of run 08 did not cover the write decode or the read hold buffers, and 1.1 adds one
+- Equivalence of the 1.1 netlist with the synthesized patched RTL (the sign-off's `equiv`) leaves 36
+  registers undecided. The reference is synthesized with the operator choices of a rerun of the 1.0
+  synthesis (`make choices`), whose netlist must equal the 1.0 one. It follows 152 of its 157
+  operators: two are new in the register slave, and the three others are the 11 x 8 products behind the
+  36 registers, built with 60 full adders where the layout has 71 (`make reference_report`). Seventeen
+  trial builds did not keep them (run 10). The check's solver stops at a fixed conflict limit, so the
+  item is listed in `signoff/pending` as a fault of the sign-off command. The project's own proof (`make
+  bus_error_equiv`, guided by the 1.0 synthesis) passed in run 10 with `scan_en` at 0, and the
+  sign-off's `rtl` check, which rests partly on random simulation, passed too.
+- No mutant of the sign-off's draw falls in the new decode, so the level lists four faults of its own,
+  which the sign-off saw caught in run 10 (Testbench, section Release 1.1). They run against the
+  testbench only, not against the four-state check.
+- The sign-off DRC of runs 08 and 10 did not cover the write decode or the read hold buffers, and 1.1 adds one
   stock marker (`V5.M6.AUX.2`) on the new wire from `write_addr[0]`.
 
 Closed in release 1.0, with the figures of run 07:
@@ -174,8 +179,8 @@ The test command, which CI runs on a clean checkout through `.ci/run`:
 It runs the model's self-checks, the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks, the SRAM model test, synthesis and the flow through placement, equivalence of the
 placed netlist with the RTL, the early sign-off on the placed layout, the floorplan and scan check, and
-for release 1.1 the `lock`, `design` and `bench` checks and the early sign-off on its synthesized
-netlist. It ends with a line `N passed, N failed`.
+for release 1.1 the `lock`, `design` and `bench` checks, the patched testbench in the project's simulator
+and the early sign-off on its synthesized netlist. It ends with a line `N passed, N failed`.
 
 | Target | Result |
 | --- | --- |
@@ -185,6 +190,7 @@ netlist. It ends with a line `N passed, N failed`.
 | `make bus_error` | the patched copy of the sources, its synthesis, the release digest check of the 1.0 layout, the ECO stage and the 1.1 GDS, in `build/bus_error/` |
 | `make signoff` | both levels, 1.0 then 1.1: the views, the whole sign-off, then the project's own checks |
 | `make bus_error_sim`, `make bus_error_xcheck`, `make bus_error_equiv` | the patched testbench, the four-state check and the equivalence proof of release 1.1 |
+| `make choices`, `make reference_report` | the rerun of the 1.0 synthesis with its operator choices in `build/choices/`; the operators that the 1.1 reference does not build as 1.0, and its lane products against the 1.0 netlist |
 | `make sim`, `make sram_model` | every testbench run in the project's simulator, the SRAM model test |
 | `make equiv`, `make early` | equivalence of the placed netlist, early sign-off of the placed layout |
 | `make picture`, `make picture_bus_error` | `doc/layout.png` from the GDS, `doc/bus_error_window.png` of the ECO window |
@@ -199,11 +205,12 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 | `sim/` | simulation models of the SRAM macro and the clock-gate cell for the project's own simulations |
 | `model/` | bit-exact reference model, group latency, physical channel stimulus, case generator and self-checks |
 | `tests/cases/` | generated test vectors (configuration, samples, expected result beats and latencies) |
+| `tests/faults/` | faults of the release 1.1 decode that its sign-off plants in a copy |
 | `tb/` | top-level testbench, SRAM model test, four-state reset check, scan shift bench |
 | `eco/bus_error/` | release 1.1: the RTL and testbench patches and the design file of the level |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, the release 1.1 ECO, hand-off views and picture, one script a stage |
-| `scripts/` | the project's own checks (floorplan, Vt share, clock gating, clock balance, scan chains) and the hold buffer report |
+| `scripts/` | the project's own checks (floorplan, Vt share, clock gating, clock balance, scan chains), the hold buffer report and the netlist cone comparison |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `views/` | committed abstract and timing models, written by `make views`, with those of release 1.1 in `views/bus_error/` |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
