@@ -19,6 +19,9 @@ built them, and the 1.1 level has four faults of its own.
         bus_error_clock_gating, bus_error_clock_balance, bus_error_floorplan, bus_error_equiv
 
 Release 1.1 is still not signed off. No release run followed, because the level does not pass.
+Instead, a clean clone of 4cd2809 with an empty ``build/`` ran ``make release_layout bus_error
+NUM_THREADS=8`` in 3 minutes 4 seconds. The rerun of the 1.0 synthesis repeated the 1.0 netlist, the
+rebuilt 1.0 layout gave the release digests, and the 1.1 DEF and GDS gave the digests of run 09.
 
 The reference
 -------------
