@@ -106,7 +106,7 @@ Open in release 1.1:
   synthesis (`make choices`), whose netlist must equal the 1.0 one. It follows 152 of its 157
   operators: two are new in the register slave, and the three others are the 11 x 8 products behind the
   36 registers, built with 60 full adders where the layout has 71 (`make reference_report`). Seventeen
-  trial builds did not keep them (run 10). The check's solver stops at a fixed conflict limit, so the
+  trial builds, listed in the record of run 10, did not keep them. The check's solver stops at a fixed conflict limit, so the
   item is listed in `signoff/pending` as a fault of the sign-off command. The project's own proof (`make
   bus_error_equiv`, guided by the 1.0 synthesis) passed in run 10 with `scan_en` at 0, and the
   sign-off's `rtl` check, which rests partly on random simulation, passed too.
