@@ -184,6 +184,18 @@ $(eval $(call gds_rule,$(ECO_PNR)))
 
 $(ECO): $(ECO_PNR)/6_final.gds $(ECO_NETLIST)
 
+# The 1.1 layout is rebuilt from the 1.0 database by the ECO and finishing scripts, and its DEF
+# and GDS (without time stamps) must give the digests of release 1.1 (run 09). The 1.1 sign-off
+# and the 1.2 build both require it.
+RELEASE_1_1_DIGEST := runs/release_1.1.sha256
+
+$(BUILD)/release_1.1.ok: $(ECO_PNR)/6_final.gds $(RELEASE_1_1_DIGEST) scripts/layout_digest.py
+	python3 scripts/layout_digest.py $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds > $(BUILD)/release_1.1.sha256
+	diff $(RELEASE_1_1_DIGEST) $(BUILD)/release_1.1.sha256 || { echo "the 1.1 layout differs from release 1.1"; exit 1; }
+	touch $@
+
+release_layout: $(BUILD)/release_1.1.ok
+
 # The ECO netlist descends from the 1.0 synthesis, so its stages guide the proof against the
 # patched RTL.
 $(ECO_PNR)/6_final.v: $(ECO_PNR)/6_final.odb
@@ -353,7 +365,7 @@ signoff_$(TOP): $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES
 signoff_$(ECO): private CHECKS_FAILED := $(ECO_BUILD)/own_checks.failed
 signoff_$(ECO): private PNR := $(ECO_PNR)
 signoff_$(ECO): private NETLIST := $(ECO_NETLIST)
-signoff_$(ECO): $(ECO_NETLIST) $(ECO_PNR)/6_final.gds $(ECO_BUILD)/scan/files.f $(ECO_VIEW_FILES)
+signoff_$(ECO): $(ECO_NETLIST) $(ECO_PNR)/6_final.gds $(ECO_BUILD)/scan/files.f $(ECO_VIEW_FILES) $(BUILD)/release_1.1.ok
 	rm -f $(CHECKS_FAILED) $(ECO_BUILD)/scan/chains.txt
 	signoff run signoff/$(ECO_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(ECO_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(ECO_BUILD)/scan/chains.log),$(ECO)_scan_chains)
@@ -427,4 +439,4 @@ test:
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(CHOICES) $(ECO_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(CHOICES) $(ECO_BUILD)
