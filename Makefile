@@ -31,11 +31,11 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all recovery recovery_synth signoff_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
-all: final bus_error views
+all: final bus_error recovery views
 
 # A result is rebuilt when the sha256 of its inputs changes, not their dates. Each rule below writes
 # the sums to a stamp file and touches it only when they differ.
@@ -232,6 +232,58 @@ $(ECO)_xcheck: $(ECO_SRC)/patched
 		&& tail -n 1 $(ECO_BUILD)/xcheck.log | grep -qx 'XCHECK PASS' \
 		&& echo "pass $(ECO)_xcheck" || { echo "FAIL $(ECO)_xcheck, see $(ECO_BUILD)/xcheck.log"; exit 1; }
 
+# release 1.2, the 1.1 RTL laid out again
+# The patched RTL is synthesized as for 1.0 and laid out by the 1.0 stage scripts under the
+# settings of each stage below, whose defaults repeat 1.0. The build starts only once both
+# earlier layouts have given their release digests.
+REC := recovery
+REC_LEVEL := $(TOP)_$(REC)
+REC_BUILD := $(BUILD)/$(REC)
+REC_SYNTH := $(REC_BUILD)/synth
+REC_NETLIST := $(REC_SYNTH)/$(TOP).v
+REC_PNR := $(REC_BUILD)/pnr
+
+$(eval $(call stamp_rule,$(REC_SYNTH)/inputs.sha256,eco/$(ECO)/design.json $(ECO_RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk))
+
+$(REC_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
+$(REC_NETLIST): $(REC_SYNTH)/inputs.sha256
+	$(call synthesize,$(REC_SYNTH),)
+
+$(REC)_synth: $(REC_NETLIST)
+
+# A stage's settings are written to a file that its stamp covers, so a change of setting
+# redoes the stage.
+# $(1) script, $(2) stage, $(3) input, $(4) settings, $(5) further scripts
+define rec_stage_rule
+$(REC_PNR)/$(2).settings: FORCE
+	@mkdir -p $$(@D)
+	@echo '$(4)' > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(eval $(call stamp_rule,$(REC_PNR)/$(2).sha256,$(3) $(REC_PNR)/$(2).settings $(SDC) flow/common.tcl flow/$(1).tcl $(5) tools/tools.mk))
+
+$(REC_PNR)/$(2).odb: private PNR := $(REC_PNR)
+$(REC_PNR)/$(2).odb: private NETLIST := $(REC_NETLIST)
+$(REC_PNR)/$(2).odb: $(REC_PNR)/$(2).sha256
+	$(4) $$(call place_and_route,flow/$(1).tcl,$(REC_PNR)/$(2).log)
+
+$(REC)_$(1): $(REC_PNR)/$(2).odb
+endef
+
+REC_SCAN := SCAN_STITCH=clock_tree
+
+$(eval $(call rec_stage_rule,floorplan,1_floorplan,$(REC_NETLIST) $(BUILD)/release_1.1.ok,,))
+$(eval $(call rec_stage_rule,pdn,2_pdn,$(REC_PNR)/1_floorplan.odb,,))
+$(eval $(call rec_stage_rule,place,3_place,$(REC_PNR)/2_pdn.odb,$(REC_SCAN),))
+$(eval $(call rec_stage_rule,cts,4_cts,$(REC_PNR)/3_place.odb,$(REC_SCAN) SRAM_SPINE_STEP=100,flow/scan_leaf.tcl))
+$(eval $(call rec_stage_rule,route,5_route,$(REC_PNR)/4_cts.odb,,))
+$(eval $(call rec_stage_rule,eco,5_eco,$(REC_PNR)/5_route.odb,,))
+$(eval $(call rec_stage_rule,final,6_final,$(REC_PNR)/5_eco.odb,,))
+
+$(eval $(call gds_rule,$(REC_PNR)))
+
+$(REC): $(REC_PNR)/6_final.gds $(REC_NETLIST)
+
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
 picture: $(PNR)/6_final.gds flow/picture.py
@@ -321,7 +373,18 @@ views/$(ECO)/%: $(ECO_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEW_FILES) $(COMMITTED_VIEWS) $(ECO_VIEW_FILES) $(ECO_COMMITTED_VIEWS)
+# The 1.2 abstract must equal the 1.0 one too, and its timing models have committed copies.
+REC_VIEWS := $(REC_BUILD)/views
+REC_VIEW_FILES := $(call view_files,$(REC_VIEWS))
+REC_COMMITTED_VIEWS := $(VIEW_CORNERS:%=views/$(REC)/$(TOP)_%.lib)
+
+$(eval $(call views_rules,$(REC_VIEWS),$(REC_PNR)))
+
+views/$(REC)/%: $(REC_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES) $(COMMITTED_VIEWS) $(ECO_VIEW_FILES) $(ECO_COMMITTED_VIEWS) $(REC_VIEW_FILES) $(REC_COMMITTED_VIEWS)
 
 # sign-off
 # The command judges the layout, and the project's own checks cover the rest. Every check runs, and
@@ -341,12 +404,18 @@ $(ECO_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(EC
 	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
 		$(ECO_PNR)/6_final.v $(ECO_SRC)/tb/scan_shift_tb.sv > $@
 
+$(REC_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(REC_PNR)/6_final.odb $(ECO_SRC)/patched
+	@mkdir -p $(@D)
+	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
+		$(REC_PNR)/6_final.v $(ECO_SRC)/tb/scan_shift_tb.sv > $@
+
 # $(1) check, $(2) name; a miss fails unless signoff/pending lists the name
 own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && echo "open $(2)" || { echo "FAIL $(2)"; touch $(CHECKS_FAILED); }; }
 
-# Both levels are judged, 1.0 first, and the target fails at the end if either had a miss.
-signoff: signoff_$(TOP) signoff_$(ECO)
-	@test ! -e $(BUILD)/own_checks.failed -a ! -e $(ECO_BUILD)/own_checks.failed
+# The three levels are judged in order of release, and the target fails at the end if any had a
+# miss.
+signoff: signoff_$(TOP) signoff_$(ECO) signoff_$(REC)
+	@test ! -e $(BUILD)/own_checks.failed -a ! -e $(ECO_BUILD)/own_checks.failed -a ! -e $(REC_BUILD)/own_checks.failed
 
 signoff_$(TOP): private CHECKS_FAILED := $(BUILD)/own_checks.failed
 signoff_$(TOP): $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES) $(BUILD)/release_1.0.ok
@@ -376,6 +445,27 @@ signoff_$(ECO): $(ECO_NETLIST) $(ECO_PNR)/6_final.gds $(ECO_BUILD)/scan/files.f 
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(ECO_BUILD)/clock_balance.log),$(ECO)_clock_balance)
 	@$(call own_check,CHECK_STAGE=6_final $(call place_and_route,scripts/check_floorplan.tcl,$(ECO_BUILD)/floorplan.log),$(ECO)_floorplan)
 	@$(call own_check,$(MAKE) -s --no-print-directory $(ECO)_equiv,$(ECO)_equiv)
+
+# The 1.2 level's project checks run on its own layout. The chain check of the floorplan script
+# runs on the clock-tree and final databases, where the chains exist, and the hold buffers are
+# bounded by class.
+HOLD_BUFFER_BOUNDS := HOLD_BUFFER_MAX_TOTAL=2500 HOLD_BUFFER_MAX_SCAN=200
+
+signoff_$(REC): private CHECKS_FAILED := $(REC_BUILD)/own_checks.failed
+signoff_$(REC): private PNR := $(REC_PNR)
+signoff_$(REC): private NETLIST := $(REC_NETLIST)
+signoff_$(REC): $(REC_NETLIST) $(REC_PNR)/6_final.gds $(REC_BUILD)/scan/files.f $(REC_VIEW_FILES)
+	rm -f $(CHECKS_FAILED) $(REC_BUILD)/scan/chains.txt
+	signoff run signoff/$(REC_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(REC_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(REC_BUILD)/scan/chains.log),$(REC)_scan_chains)
+	@$(call own_check,$(call simulate_gates,$(REC_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(REC_BUILD)/scan/chains.txt,$(REC_BUILD)/scan/shift.log),$(REC)_scan_shift)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(ECO)_xcheck > /dev/null,$(REC)_xcheck)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(REC_BUILD)/vt_share.log),$(REC)_vt_share)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(REC_BUILD)/clock_gating.log),$(REC)_clock_gating)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(REC_BUILD)/clock_balance.log),$(REC)_clock_balance)
+	@$(call own_check,CHECK_STAGE=4_cts $(call place_and_route,scripts/check_floorplan.tcl,$(REC_BUILD)/floorplan_4_cts.log),$(REC)_chains_4_cts)
+	@$(call own_check,CHECK_STAGE=6_final $(call place_and_route,scripts/check_floorplan.tcl,$(REC_BUILD)/floorplan_6_final.log),$(REC)_chains_6_final)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.odb $(HOLD_BUFFER_BOUNDS) $(call place_and_route,scripts/report_hold_buffers.tcl,$(REC_BUILD)/hold_buffers.log),$(REC)_hold_buffers)
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
@@ -439,4 +529,4 @@ test:
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(CHOICES) $(ECO_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD)

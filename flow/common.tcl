@@ -40,6 +40,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 
 # reset synchronizers stay out of the scan chains
 set unscanned_patterns {*release_stages* *assert_stages*}
+set scan_stitch [expr {[info exists ::env(SCAN_STITCH)] ? $::env(SCAN_STITCH) : "placement"}]
 
 # routing
 set signal_layers M2-M7
@@ -276,4 +277,30 @@ proc repair_output_hold {margin estimate} {
 proc repair_hold {margin} {
   set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
   repair_timing -hold -hold_margin $margin {*}$options
+}
+
+# the tie cells and nets left behind when a scan output is taken over by a chain
+proc remove_dead_logic {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set next NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
 }

@@ -205,7 +205,9 @@ set target [expr {[mean $references] - $sram_clock_lead}]
 
 # one buffer a pair in its channel, one trunk buffer amid the pairs, and a spine of
 # repeaters at most spine_step apart from the root to the trunk
-set spine_step 50.0
+# With the tap at the clock port the spine's own stages set the lead, and a BUFx12f drives
+# 100 um of the clock layers within the slew limit, so SRAM_SPINE_STEP can take repeaters out.
+set spine_step [expr {[info exists ::env(SRAM_SPINE_STEP)] ? $::env(SRAM_SPINE_STEP) : 50.0}]
 set root [dict get $macro_clocks [[lindex [macro_instances] 0] getName]]
 set pair_inputs {}
 set xs {}
@@ -284,6 +286,10 @@ while 1 {
 foreach macro [macro_instances] reference $references {
   puts [format "%s: fast arrival %.1f ps, %.1f ps before its launch registers" [$macro getName] \
     [fast_arrival $macro clk] [expr {$reference - [fast_arrival $macro clk]}]]
+}
+
+if {$scan_stitch eq "clock_tree"} {
+  source [file join [file dirname [info script]] scan_leaf.tcl]
 }
 
 detailed_placement

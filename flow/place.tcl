@@ -18,119 +18,97 @@ set placement_density 0.65
 global_placement -density $placement_density
 
 # scan chains
-# each chain is a strip of equal length, one clock after the other, walked up and down in
-# columns about 3 um wide so that it starts and ends at the south edge, with a lockup latch
-# where its clock changes
-proc serpentine {flops} {
-  set xs [lsort -real [lmap flop $flops {lindex $flop 0}]]
-  set x0 [lindex $xs 0]
-  set width [expr {[lindex $xs end] - $x0 + 1}]
-  set columns [expr {max(2, 2 * round($width / (6.0 * $::dbu)))}]
-  set order {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set members {}
-    foreach flop $flops {
-      if {min($columns - 1, int(($columns * ([lindex $flop 0] - $x0)) / $width)) == $column} {
-        lappend members $flop
+# SCAN_STITCH=clock_tree leaves the chains to the clock-tree stage, which stitches them by clock leaf
+if {$scan_stitch eq "placement"} {
+  # each chain is a strip of equal length, one clock after the other, walked up and down in
+  # columns about 3 um wide so that it starts and ends at the south edge, with a lockup latch
+  # where its clock changes
+  proc serpentine {flops} {
+    set xs [lsort -real [lmap flop $flops {lindex $flop 0}]]
+    set x0 [lindex $xs 0]
+    set width [expr {[lindex $xs end] - $x0 + 1}]
+    set columns [expr {max(2, 2 * round($width / (6.0 * $::dbu)))}]
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set members {}
+      foreach flop $flops {
+        if {min($columns - 1, int(($columns * ([lindex $flop 0] - $x0)) / $width)) == $column} {
+          lappend members $flop
+        }
       }
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lsort -real $direction -index 1 $members]
     }
-    set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-    lappend order {*}[lsort -real $direction -index 1 $members]
+    return $order
   }
-  return $order
-}
 
-proc remove_dead_logic {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        return
-      }
-      set driver [$iterm getInst]
+  set domains {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
     }
-    if {$driver eq ""} {
-      odb::dbNet_destroy $net
-      return
+    set clock [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+    if {[llength $clock] != 1} {
+      error "scan flop [$inst getName] has clocks '$clock'"
     }
-    set next NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set next [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
-
-set domains {}
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
-  if {[llength $clock] != 1} {
-    error "scan flop [$inst getName] has clocks '$clock'"
-  }
-  lassign [$inst getLocation] x y
-  dict lappend domains $clock [list $x $y $inst]
-}
-
-set sequence {}
-foreach clock [lsort [dict keys $domains]] {
-  lappend sequence {*}[lsort -real -decreasing -index 0 [dict get $domains $clock]]
-}
-set total [llength $sequence]
-puts "scan flops by clock: [dict map {clock flops} $domains {llength $flops}]"
-
-set scan_en [[$block findBTerm scan_en] getNet]
-set lockups 0
-set start 0
-for {set chain [expr {$scan_chains - 1}]} {$chain >= 0} {incr chain -1} {
-  set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
-  set members [lrange $sequence $start [expr {$start + $length - 1}]]
-  incr start $length
-
-  set parts {}
-  foreach flop $members {
-    set inst [lindex $flop 2]
-    dict lappend parts [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] $flop
+    lassign [$inst getLocation] x y
+    dict lappend domains $clock [list $x $y $inst]
   }
 
-  set scan_in [$block findBTerm scan_in\[$chain\]]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block scan_in_$chain]
-    $scan_in connect $previous
+  set sequence {}
+  foreach clock [lsort [dict keys $domains]] {
+    lappend sequence {*}[lsort -real -decreasing -index 0 [dict get $domains $clock]]
   }
-  set last ""
-  dict for {clock flops} $parts {
-    if {$last ne ""} {
-      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$chain]
-      [$latch findITerm D] connect $previous
-      [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
-      set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
-      [$latch findITerm Q] connect $previous
-      incr lockups
-    }
-    foreach flop [serpentine $flops] {
+  set total [llength $sequence]
+  puts "scan flops by clock: [dict map {clock flops} $domains {llength $flops}]"
+
+  set scan_en [[$block findBTerm scan_en] getNet]
+  set lockups 0
+  set start 0
+  for {set chain [expr {$scan_chains - 1}]} {$chain >= 0} {incr chain -1} {
+    set length [expr {$total / $scan_chains + ($chain < $total % $scan_chains)}]
+    set members [lrange $sequence $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set parts {}
+    foreach flop $members {
       set inst [lindex $flop 2]
-      [$inst findITerm SI] connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      set last $inst
+      dict lappend parts [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] $flop
     }
-  }
 
-  set scan_out [$block findBTerm scan_out\[$chain\]]
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  remove_dead_logic $tied
-  puts "chain $chain: $length flops, clocks [dict keys $parts]"
+    set scan_in [$block findBTerm scan_in\[$chain\]]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_in_$chain]
+      $scan_in connect $previous
+    }
+    set last ""
+    dict for {clock flops} $parts {
+      if {$last ne ""} {
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$chain]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+        set previous [odb::dbNet_create $block scan_lockup_${chain}_q]
+        [$latch findITerm Q] connect $previous
+        incr lockups
+      }
+      foreach flop [serpentine $flops] {
+        set inst [lindex $flop 2]
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        set last $inst
+      }
+    }
+
+    set scan_out [$block findBTerm scan_out\[$chain\]]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    remove_dead_logic $tied
+    puts "chain $chain: $length flops, clocks [dict keys $parts]"
+  }
+  puts "scan: $total flops in $scan_chains chains, $lockups lockup latches"
 }
-puts "scan: $total flops in $scan_chains chains, $lockups lockup latches"
 
 global_placement -incremental -timing_driven -density $placement_density
 foreach blockage $channel_blockages {
