@@ -101,6 +101,9 @@ proc buffer_like {inst} {
 # looking through buffers and inverters that repair may have put into the path
 proc scan_stops {net} {
   set stops {}
+  if {$net eq "NULL"} {
+    return $stops
+  }
   set nets [list $net]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -339,6 +342,9 @@ proc check_design {expect} {
     set stops [scan_stops [$port getNet]]
     set length 0
     set clock ""
+    set clocks {}
+    set lockups 0
+    set visited {}
     set end ""
     while {[llength $stops] == 1} {
       lassign [lindex $stops 0] kind object
@@ -346,7 +352,13 @@ proc check_design {expect} {
         set end $object
         break
       }
+      if {[dict exists $visited [$object getName]]} {
+        lappend misses "chain $chain returns to [$object getName]"
+        break
+      }
+      dict set visited [$object getName] 1
       if {$kind eq "lockup"} {
+        incr lockups
         set clock ""
         set stops [scan_stops [[$object findITerm Q] getNet]]
         continue
@@ -355,6 +367,9 @@ proc check_design {expect} {
       if {$clock ne "" && $flop_clock ne $clock} {
         lappend misses "chain $chain changes from $clock to $flop_clock without a lockup latch"
       }
+      if {$flop_clock ne [lindex $clocks end]} {
+        lappend clocks $flop_clock
+      }
       set clock $flop_clock
       incr length
       set stops [scan_stops [[$object findITerm QN] getNet]]
@@ -362,10 +377,11 @@ proc check_design {expect} {
     if {$end ne "scan_out\[$chain\]"} {
       lappend misses "chain $chain stops after $length flops without reaching scan_out\[$chain\]"
     }
+    note [format "scan chain %d: %d flops, clocks %s, %d lockup %s" $chain $length \
+      [expr {[llength $clocks] ? [join $clocks] : "none"}] $lockups [expr {$lockups == 1 ? "latch" : "latches"}]]
     lappend lengths $length
     incr chained $length
   }
-  note "scan chain lengths: $lengths"
   if {$chained != $flops} {
     lappend misses "$chained of $flops scan flops are on the chains"
   }
