@@ -10,6 +10,22 @@ if {![file readable $design_file]} {
   exit 1
 }
 
+# bounds
+set bounds {}
+foreach {name key} {HOLD_BUFFER_MAX_TOTAL total HOLD_BUFFER_MAX_SCAN scan} {
+  if {[info exists ::env($name)]} {
+    if {![string is digit -strict $::env($name)]} {
+      puts "HOLD BUFFERS FAIL: $name is '$::env($name)', not a count"
+      exit 1
+    }
+    dict set bounds $key $::env($name)
+  }
+}
+
+proc grouped {value} {
+  return [regsub -all {\d(?=(\d{3})+$)} $value {&,}]
+}
+
 # design
 if {[file extension $design_file] eq ".odb"} {
   read_db $design_file
@@ -28,7 +44,7 @@ proc hold_buffer {inst} {
 
 # Each chain of hold buffers is followed forward to the first pin that is not a hold buffer,
 # and classed by that pin, or by the chain's start where it ends at a register's data pin.
-proc chain_class {inst} {
+proc chain_sinks {inst} {
   set seen {}
   set pending [list $inst]
   set sinks {}
@@ -62,18 +78,20 @@ proc chain_class {inst} {
       }
     }
   }
+  return $sinks
+}
 
-  # the start of the chain
+# the port or cell that drives the first buffer of the chain, or nothing where an input is open
+proc chain_start {inst} {
   set start $inst
   while 1 {
     set input [$start findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      break
+      return ""
     }
     set net [$input getNet]
     if {[llength [$net getBTerms]]} {
-      set port [[lindex [$net getBTerms] 0] getName]
-      return [expr {[string match s_axi_* $port] ? "aclk input ports" : "other input ports"}]
+      return [list port [[lindex [$net getBTerms] 0] getName]]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -81,12 +99,21 @@ proc chain_class {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![hold_buffer $driver]} {
-      break
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![hold_buffer $driver]} {
+      return [list cell [$driver getName]]
     }
     set start $driver
   }
+}
 
+proc chain_class {sinks start} {
+  lassign $start kind name
+  if {$kind eq "port"} {
+    return [expr {[string match s_axi_* $name] ? "aclk input ports" : "other input ports"}]
+  }
   foreach sink $sinks {
     lassign $sink kind name
     if {$kind eq "sram"} {
@@ -115,7 +142,14 @@ foreach inst [$block getInsts] {
   if {![hold_buffer $inst]} {
     continue
   }
-  set class [chain_class $inst]
+  set sinks [chain_sinks $inst]
+  set start [chain_start $inst]
+  set class [chain_class $sinks $start]
+
+  # a chain that reaches no pin or starts at an open input is not classed, which fails a check
+  if {[llength $bounds] && (![llength $sinks] || $start eq "")} {
+    set class unclassified
+  }
   set master [$inst getMaster]
   dict incr counts $class
   dict set areas $class [expr {([dict exists $areas $class] ? [dict get $areas $class] : 0.0)
@@ -123,6 +157,10 @@ foreach inst [$block getInsts] {
   dict lappend members $class [$inst getName]
 }
 if {![dict size $counts]} {
+  if {[llength $bounds]} {
+    puts "HOLD BUFFERS FAIL: none found in $design_file"
+    exit 1
+  }
   puts "HOLD BUFFERS: none found in $design_file"
   exit 0
 }
@@ -152,3 +190,29 @@ foreach class [lsort [dict keys $counts]] {
   set total_power [expr {$total_power + $power}]
 }
 puts [format "%-20s %8d %12.2f %14.1f" total $total_count $total_area $total_power]
+
+# verdict
+if {[llength $bounds]} {
+  set figures [dict create total $total_count \
+    scan [expr {[dict exists $counts "scan inputs"] ? [dict get $counts "scan inputs"] : 0}]]
+  set failed 0
+  set parts {}
+  foreach {key what} {total "in all" scan "at scan inputs"} {
+    set figure [dict get $figures $key]
+    if {[dict exists $bounds $key]} {
+      set bound "bound [grouped [dict get $bounds $key]]"
+      if {$figure > [dict get $bounds $key]} {
+        set failed 1
+      }
+    } else {
+      set bound "no bound"
+    }
+    lappend parts "[grouped $figure] $what ($bound)"
+  }
+  if {[dict exists $counts unclassified]} {
+    set failed 1
+    lappend parts "[grouped [dict get $counts unclassified]] unclassified"
+  }
+  puts "HOLD BUFFERS [expr {$failed ? "FAIL" : "PASS"}]: [join $parts {, }]"
+  exit $failed
+}
