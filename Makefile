@@ -463,9 +463,33 @@ signoff_$(REC): $(REC_NETLIST) $(REC_PNR)/6_final.gds $(REC_BUILD)/scan/files.f 
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(REC_BUILD)/vt_share.log),$(REC)_vt_share)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(REC_BUILD)/clock_gating.log),$(REC)_clock_gating)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(REC_BUILD)/clock_balance.log),$(REC)_clock_balance)
-	@$(call own_check,CHECK_STAGE=4_cts $(call place_and_route,scripts/check_floorplan.tcl,$(REC_BUILD)/floorplan_4_cts.log),$(REC)_chains_4_cts)
-	@$(call own_check,CHECK_STAGE=6_final $(call place_and_route,scripts/check_floorplan.tcl,$(REC_BUILD)/floorplan_6_final.log),$(REC)_chains_6_final)
-	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.odb $(HOLD_BUFFER_BOUNDS) $(call place_and_route,scripts/report_hold_buffers.tcl,$(REC_BUILD)/hold_buffers.log),$(REC)_hold_buffers)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(REC)_chains,$(REC)_chains)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(REC)_hold_buffers,$(REC)_hold_buffers)
+
+# These targets have no built prerequisites, so that in the sign-off's copy of the project a
+# fault's damaged database is judged as it is and never rebuilt.
+REC_FAULTS := chain_one_longer missing_lockup
+FAULT_STAGE ?= 4_cts
+CHAIN_STAGES ?= 4_cts 6_final
+
+.PHONY: $(REC)_chains $(REC)_hold_buffers $(REC_FAULTS:%=$(REC)_fault_%)
+$(REC)_chains $(REC)_hold_buffers $(REC_FAULTS:%=$(REC)_fault_%): private PNR := $(REC_PNR)
+$(REC)_chains $(REC)_hold_buffers $(REC_FAULTS:%=$(REC)_fault_%): private NETLIST := $(REC_NETLIST)
+
+$(REC)_chains:
+	@for stage in $(CHAIN_STAGES); do \
+		CHECK_STAGE=$$stage $(call place_and_route,scripts/check_floorplan.tcl,$(REC_BUILD)/floorplan_$$stage.log) \
+			&& echo "pass scan chains at $$stage" \
+			|| { grep -e '^MISS' -e 'check FAILED' $(REC_BUILD)/floorplan_$$stage.log || tail -n 5 $(REC_BUILD)/floorplan_$$stage.log; exit 1; }; \
+	done
+
+$(REC)_hold_buffers:
+	@$(HOLD_BUFFER_BOUNDS) DESIGN_FILE=$(REC_PNR)/6_final.odb \
+		$(call place_and_route,scripts/report_hold_buffers.tcl,$(REC_BUILD)/hold_buffers.log); \
+		status=$$?; grep '^HOLD BUFFERS' $(REC_BUILD)/hold_buffers.log || tail -n 5 $(REC_BUILD)/hold_buffers.log; exit $$status
+
+$(REC_FAULTS:%=$(REC)_fault_%): $(REC)_fault_%: tests/faults/%.tcl
+	DESIGN_FILE=$(REC_PNR)/$(FAULT_STAGE).odb $(call place_and_route,$<,$(REC_BUILD)/fault_$*.log)
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
@@ -524,7 +548,8 @@ test:
 	@$(call ci_step,$(MAKE) -s $(ECO)_sources && signoff run signoff/$(ECO_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(ECO),signoff_$(ECO)_function)
 	@$(call ci_step,$(MAKE) -s $(ECO)_sim,$(ECO)_sim)
 	@$(call ci_step,$(MAKE) -s $(ECO)_synth && signoff run signoff/$(ECO_LEVEL).toml --early $(ECO_NETLIST) -j $(NUM_THREADS) --out $(BUILD)/signoff_early_$(ECO),signoff_$(ECO)_early)
-	@echo "$$(( 10 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
+	@$(call ci_step,$(MAKE) $(REC)_cts && $(MAKE) -s $(REC)_chains CHAIN_STAGES=4_cts,$(REC)_clock_tree)
+	@echo "$$(( 11 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
 clean:

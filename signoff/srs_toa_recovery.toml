@@ -140,3 +140,20 @@ fails = "bench"
 name = "bresp_from_read_address"
 patch = "tests/faults/bresp_from_read_address.patch"
 fails = "bench"
+
+# The chains are stitched after the clock tree, where the sign-off traces none, so the project's
+# chain check runs on the clock-tree and final databases and must catch these. Each damages the
+# sign-off's copy of one database.
+[[fault]]
+name = "chain_one_longer"
+build = "make recovery_fault_chain_one_longer FAULT_STAGE=4_cts"
+command = "make -s recovery_chains"
+says = "chain lengths are not balanced"
+needs = ["build/recovery/pnr/4_cts.odb", "build/recovery/pnr/6_final.odb", "build/recovery/synth/srs_toa.v"]
+
+[[fault]]
+name = "missing_lockup"
+build = "make recovery_fault_missing_lockup FAULT_STAGE=6_final"
+command = "make -s recovery_chains"
+says = "without a lockup latch"
+needs = ["build/recovery/pnr/4_cts.odb", "build/recovery/pnr/6_final.odb", "build/recovery/synth/srs_toa.v"]
