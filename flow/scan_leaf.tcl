@@ -215,6 +215,7 @@ proc scan_in_net {chain} {
 
 set lockups 0
 set lengths {}
+set runs {}
 foreach pin $pins item $keyed {
   lassign $pin chain pin_x pin_y
   set part [lindex $item 1]
@@ -253,14 +254,18 @@ foreach pin $pins item $keyed {
       [$latch findITerm Q] connect $previous
       incr lockups
     }
+    set run {}
     foreach leaf_item [lsort -real -decreasing -index 1 $keyed_leaves] {
-      foreach flop [walk [dict get $members [lindex $leaf_item 0]] $x $y] {
+      set segment [walk [dict get $members [lindex $leaf_item 0]] $x $y]
+      foreach flop $segment {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
         lassign [$flop getLocation] x y
         set last $flop
       }
+      lappend run $segment
     }
+    lappend runs $run
   }
 
   # the scan output takes the chain in place of its tie, behind the port buffer if there is one
@@ -282,6 +287,68 @@ foreach pin $pins item $keyed {
   puts "chain $chain: [llength $part] flops, clocks [dict keys $by_clock]"
 }
 puts "scan: $total flops in $scan_chains chains by [dict size $leaves] clock leaves, lengths $lengths, $lockups lockup latches"
+
+# hops between leaves by the timer
+# A hop into a leaf that keeps less than the repair margin at the fast corner, with derates and
+# common-path credit, is tried with that leaf and the next one of its run in the other order.
+# The swap stays where the worst of the three hops that it changes improves.
+set hop_margin 10.0
+
+proc hop_slack {flop} {
+  set paths [find_timing_paths -path_delay min -scenes fast -to [get_pins [$flop getName]/SI]]
+  if {![llength $paths]} {
+    error "scan input of [$flop getName] is not timed"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc first_si {segment} {
+  return [[lindex $segment 0] findITerm SI]
+}
+
+proc last_qn {segment} {
+  return [[[lindex $segment end] findITerm QN] getNet]
+}
+
+proc reconnect {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+estimate_parasitics -placement
+set tried 0
+set kept 0
+set swapped_runs {}
+foreach run $runs {
+  for {set k 1} {$k + 2 < [llength $run]} {incr k} {
+    set here [lindex $run $k]
+    set next [lindex $run [expr {$k + 1}]]
+    set after [lindex $run [expr {$k + 2}]]
+    if {[hop_slack [lindex $here 0]] >= $hop_margin} {
+      continue
+    }
+    set before [expr {min([hop_slack [lindex $here 0]], [hop_slack [lindex $next 0]], [hop_slack [lindex $after 0]])}]
+    set input [[first_si $here] getNet]
+    reconnect [first_si $next] $input
+    reconnect [first_si $here] [last_qn $next]
+    reconnect [first_si $after] [last_qn $here]
+    estimate_parasitics -placement
+    incr tried
+    set worst [expr {min([hop_slack [lindex $next 0]], [hop_slack [lindex $here 0]], [hop_slack [lindex $after 0]])}]
+    if {$worst > $before} {
+      set run [lreplace $run $k [expr {$k + 1}] $next $here]
+      incr kept
+    } else {
+      reconnect [first_si $here] $input
+      reconnect [first_si $next] [last_qn $here]
+      reconnect [first_si $after] [last_qn $next]
+      estimate_parasitics -placement
+    }
+  }
+  lappend swapped_runs $run
+}
+set runs $swapped_runs
+puts "scan hops between leaves: $tried tried in the other order, $kept kept"
 
 # scan hops before hold repair
 # every scan input is judged at both corners against the repair margin, by the kind of hop
