@@ -275,7 +275,7 @@ REC_SCAN := SCAN_STITCH=clock_tree
 $(eval $(call rec_stage_rule,floorplan,1_floorplan,$(REC_NETLIST) $(BUILD)/release_1.1.ok,,))
 $(eval $(call rec_stage_rule,pdn,2_pdn,$(REC_PNR)/1_floorplan.odb,,))
 $(eval $(call rec_stage_rule,place,3_place,$(REC_PNR)/2_pdn.odb,$(REC_SCAN),))
-$(eval $(call rec_stage_rule,cts,4_cts,$(REC_PNR)/3_place.odb,$(REC_SCAN) SRAM_SPINE_STEP=100,flow/scan_leaf.tcl))
+$(eval $(call rec_stage_rule,cts,4_cts,$(REC_PNR)/3_place.odb,$(REC_SCAN) SRAM_SPINE_STEP=100 SIZE_WEAK_DRIVERS=50,flow/scan_leaf.tcl flow/size_drivers.tcl))
 $(eval $(call rec_stage_rule,route,5_route,$(REC_PNR)/4_cts.odb,,))
 $(eval $(call rec_stage_rule,eco,5_eco,$(REC_PNR)/5_route.odb,,))
 $(eval $(call rec_stage_rule,final,6_final,$(REC_PNR)/5_eco.odb,,))

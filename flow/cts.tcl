@@ -297,6 +297,10 @@ detailed_placement
 # timing repair at both corners
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+if {[info exists ::env(SIZE_WEAK_DRIVERS)]} {
+  source [file join [file dirname [info script]] size_drivers.tcl]
+  size_weak_drivers $::env(SIZE_WEAK_DRIVERS) 8 10
+}
 repair_hold 10
 repair_output_hold 10 -placement
 detailed_placement
