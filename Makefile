@@ -271,14 +271,16 @@ $(REC)_$(1): $(REC_PNR)/$(2).odb
 endef
 
 REC_SCAN := SCAN_STITCH=clock_tree
+REC_HOLD := HOLD_DELAY_CELLS=1
 
 $(eval $(call rec_stage_rule,floorplan,1_floorplan,$(REC_NETLIST) $(BUILD)/release_1.1.ok,,))
 $(eval $(call rec_stage_rule,pdn,2_pdn,$(REC_PNR)/1_floorplan.odb,,))
 $(eval $(call rec_stage_rule,place,3_place,$(REC_PNR)/2_pdn.odb,$(REC_SCAN),))
-$(eval $(call rec_stage_rule,cts,4_cts,$(REC_PNR)/3_place.odb,$(REC_SCAN) SRAM_SPINE_STEP=100 SIZE_WEAK_DRIVERS=50,flow/scan_leaf.tcl flow/size_drivers.tcl))
-$(eval $(call rec_stage_rule,route,5_route,$(REC_PNR)/4_cts.odb,,))
-$(eval $(call rec_stage_rule,eco,5_eco,$(REC_PNR)/5_route.odb,,))
-$(eval $(call rec_stage_rule,final,6_final,$(REC_PNR)/5_eco.odb,,))
+$(eval $(call rec_stage_rule,cts,4_cts,$(REC_PNR)/3_place.odb,$(REC_SCAN) $(REC_HOLD) SRAM_SPINE_STEP=100 SIZE_WEAK_DRIVERS=50,flow/scan_leaf.tcl flow/size_drivers.tcl))
+$(eval $(call rec_stage_rule,route,5_route,$(REC_PNR)/4_cts.odb,$(REC_HOLD),))
+$(eval $(call rec_stage_rule,eco,5_eco,$(REC_PNR)/5_route.odb,$(REC_HOLD),))
+$(eval $(call rec_stage_rule,eco,5_recover,$(REC_PNR)/5_eco.odb,$(REC_HOLD) ECO_INPUT=5_eco ECO_OUTPUT=5_recover ECO_RECOVER=1,flow/recover.tcl))
+$(eval $(call rec_stage_rule,final,6_final,$(REC_PNR)/5_recover.odb,FINAL_INPUT=5_recover,))
 
 $(eval $(call gds_rule,$(REC_PNR)))
 

@@ -274,9 +274,19 @@ proc repair_output_hold {margin estimate} {
 # hold repair
 # HOLD_REPAIR_OPTIONS carries the layout tool's own options, set by the make recipe, that keep
 # the repair to the endpoints that miss the margin
+# HOLD_DELAY_CELLS=1 frees the kit's LVT delay cells (HB1xp67 to HB4xp67), which the bar on
+# weak cells otherwise keeps out, for hold repair alone. They give up to 30 ps at FF in the
+# area of a BUFx4, which gives 17 ps.
 proc repair_hold {margin} {
   set options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+  set delay_cells [expr {[info exists ::env(HOLD_DELAY_CELLS)] && $::env(HOLD_DELAY_CELLS)}]
+  if {$delay_cells} {
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  }
   repair_timing -hold -hold_margin $margin {*}$options
+  if {$delay_cells} {
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  }
 }
 
 # the tie cells and nets left behind when a scan output is taken over by a chain

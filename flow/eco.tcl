@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_route 1
+# ECO_INPUT and ECO_OUTPUT name the stages, and ECO_RECOVER adds the power and area recovery
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco"}]
+set recover [expr {[info exists ::env(ECO_RECOVER)] && $::env(ECO_RECOVER)}]
+
+open_stage $eco_input 1
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
@@ -9,11 +14,11 @@ file mkdir $reports
 
 # the routed database is saved as it is first, so that a stage that changes nothing
 # hands it on before any extraction has touched it
-save_stage 5_eco
-file delete $reports/5_eco_summary.rpt
+save_stage $eco_output
+file delete $reports/${eco_output}_summary.rpt
 
 # the routed layout is checked as it is handed on, in case nothing changes
-set drc_report $reports/5_eco_drc.rpt
+set drc_report $reports/${eco_output}_drc.rpt
 drt::check_drc -output_file $drc_report
 
 # margins
@@ -25,6 +30,10 @@ drt::check_drc -output_file $drc_report
 # see it.
 set setup_margin 0
 set hold_margin 6
+
+# this extraction reads setup below sign-off, and the new routes of the smaller cells took up
+# to 2 ps, so 25 ps kept by the recovery hold the 15 ps that release 1.2 targets at sign-off
+set recover_setup_margin 25
 set port_hold_margin 0
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set hold_margin $::env(ECO_HOLD_MARGIN)
@@ -136,6 +145,13 @@ proc unplaced_cells {} {
   return $count
 }
 
+# an LVT and an SLVT cell of one name have the same pins, so a swap between them in place
+# needs no new wires
+proc vt_swap_only {before after} {
+  set flavourless [lmap state [list $before $after] {regsub {_S?L$} [lindex $state 0] {}}]
+  return [expr {[lrange $before 1 end] eq [lrange $after 1 end] && [lindex $flavourless 0] eq [lindex $flavourless 1]}]
+}
+
 proc count_by {counts key} {
   dict incr counts $key
   return $counts
@@ -153,7 +169,7 @@ proc write_summary {file figures} {
 }
 
 # before
-set spef $build/5_eco.spef
+set spef $build/$eco_output.spef
 read_extraction $spef
 set before [timing_figures]
 dict set before router_violations [router_violations $drc_report]
@@ -186,6 +202,17 @@ if {min([dict get $before hold_slow_ps], [dict get $before hold_fast_ps]) < $hol
   repair_hold $hold_margin
 }
 repair_output_hold $port_hold_margin -global_routing
+
+if {$recover} {
+  source [file join [file dirname [info script]] recover.tcl]
+  recover_cells $recover_setup_margin $hold_margin
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  if {min([worst_slack min slow], [worst_slack min fast]) < $hold_margin} {
+    repair_hold $hold_margin
+  }
+}
 
 # changes
 set cells_after [cell_states]
@@ -242,7 +269,7 @@ if {![dict get $summary changed]} {
   }
   dict set summary rerouted_nets 0
   dict set summary fill_replaced 0
-  write_summary $reports/5_eco_summary.rpt $summary
+  write_summary $reports/${eco_output}_summary.rpt $summary
   if {[dict get $before router_violations] || [dict get $before unplaced_cells]} {
     error "eco: the routed layout has [dict get $before router_violations] router violations\
       and [dict get $before unplaced_cells] unplaced cells"
@@ -285,6 +312,9 @@ dict for {name pins} $pins_after {
   }
 }
 dict for {name state} $cells_placed {
+  if {$recover && [dict exists $cells_before $name] && [vt_swap_only [dict get $cells_before $name] $state]} {
+    continue
+  }
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
@@ -319,7 +349,7 @@ dict for {name pins} $pins_after {
   }
 }
 puts "eco: [dict size $touched] touched nets, $destroyed wires destroyed, [dict size $unwired] nets to route"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
 # detailed route
 # A pin that has lost its access point stops the router with DRT-1231, also on a net that
@@ -367,11 +397,11 @@ dict set summary fill_replaced $fill_replaced
 dict set summary after_router_violations $violations
 dict set summary after_unplaced_cells $unplaced
 if {$violations || $unplaced} {
-  write_summary $reports/5_eco_summary.rpt $summary
+  write_summary $reports/${eco_output}_summary.rpt $summary
   error "eco: $violations router violations and $unplaced unplaced cells"
 }
 check_placement
-save_stage 5_eco
+save_stage $eco_output
 
 # after
 read_extraction $spef
@@ -381,4 +411,4 @@ dict for {name value} $after {
 }
 puts [clock_summary]
 puts "eco after: $after"
-write_summary $reports/5_eco_summary.rpt $summary
+write_summary $reports/${eco_output}_summary.rpt $summary

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
-open_stage 5_eco 1
+# FINAL_INPUT names the stage that is finished
+open_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "5_eco"}] 1
 global_connect
 check_placement
 
