@@ -2,8 +2,9 @@
 # After routing, a cell whose outputs keep setup slack well beyond the margin goes back from
 # SLVT to LVT, which has the same pins, and to the next smaller drive of its function, which
 # the stage then legalizes and routes again. The changes are made together and then taken back
-# on every path that ends under the setup or hold margin, until none does. Cells with a clock
-# pin or on a port net keep their masters, so the trees and the port budgets stay as balanced.
+# on every path that ends under the setup or hold margin, until none does. Cells on a port net
+# and cells with a clock pin keep their masters, so the port budgets and the trees stay as
+# balanced, except the scan flops, whose sizes up to x3 load the clock alike.
 
 proc size_family {name} {
   if {[regexp {^([A-Z0-9]+)x([0-9]+)f?_ASAP7_75t_(L|SL)$} $name -> base drive flavour]} {
@@ -52,7 +53,10 @@ proc recovery_slack {inst} {
       continue
     }
     set pin [sta::db_to_sta_pin $iterm]
-    if {[llength [$net getBTerms]] || [llength [get_property $pin clocks]]} {
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+    if {[llength [get_property $pin clocks]] && !([string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
       return ""
     }
     if {[$iterm isOutputSignal]} {
@@ -72,7 +76,7 @@ proc cells_on_short_paths {check margin changed} {
     foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $margin] {
       foreach point [get_property $path points] {
-        set name [get_full_name [get_property [get_property $point pin] instance]]
+        set name [[sta::sta_to_db_inst [get_property [get_property $point pin] instance]] getName]
         if {[dict exists $changed $name]} {
           dict set found $name 1
         }

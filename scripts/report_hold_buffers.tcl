@@ -103,6 +103,12 @@ proc chain_start {inst} {
       return ""
     }
     if {![hold_buffer $driver]} {
+      # a chain behind the buffer of an input port serves that port
+      set port_input [$driver findITerm A]
+      if {[string match BUF* [[$driver getMaster] getName]] && $port_input ne "NULL"
+          && [$port_input getNet] ne "NULL" && [llength [[$port_input getNet] getBTerms]]} {
+        return [list port [[lindex [[$port_input getNet] getBTerms] 0] getName]]
+      }
       return [list cell [$driver getName]]
     }
     set start $driver
