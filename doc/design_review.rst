@@ -265,3 +265,72 @@ Release 1.1
      - Run 10, level ``srs_toa_bus_error``: equivalence open on the 36
        registers of those three products (a ``tool:`` item); the project's
        own proof against the patched RTL passes
+
+Release 1.2
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Of the 4,235 hold buffers of 1.0, the scan inputs can give up about
+       1,724 and the SRAM inputs 69, while the ``aclk`` port buffers stay
+       with their constraints and the 1,574 between registers do not move.
+       The total cannot fall below about 2,450 by these measures, and all
+       hold buffers draw 0.81 mW at the default activity, less than the
+       planned power cut.
+     - High
+     - Bounds of 2,500 in all and 200 at scan inputs, held by a project
+       check of ``make signoff``, with power at most 55.0 mW and cell area
+       at most 8,200 um2 as goals of the level. Hold repair of 1.2 may also
+       use the kit's delay cells, which give a hold delay in less area.
+     - ``make recovery_hold_buffers`` in the level's project checks, seen to
+       fail on the 1.0 layout (4,235 and 1,924 against 2,500 and 200);
+       runs 11 and 12
+   * - P2
+     - A hop between leaves whose clock is no later still misses hold at FF,
+       because wires do not scale with the corner and leaves that part near
+       the root pay the derate on both branches.
+     - High
+     - Each leaf's flops are chained together, each chain holds one branch of
+       the tree, and the leaves of a chain go from late to early fast-corner
+       arrival. Every hop between leaves that keeps less than the repair
+       margin by the timer, with derates and common-path credit, is tried
+       in the other order. The hops are counted at FF and SS before repair.
+     - Run 11: at the 1.2 clock tree no hop within a leaf or between leaves
+       misses hold at either corner, one of 364 between leaves stays under
+       the 10 ps margin, and the scan-input hold buffers fell from 1,845 to
+       10 after the tree
+   * - P3
+     - Sorting leaves by arrival alternates ``clk`` and ``aclk`` leaves, and
+       each passage through a lockup latch costs about five hold buffers.
+     - Medium
+     - Leaves are ordered within one clock only. The ``aclk`` flops form one
+       run at the head of one chain, with a single lockup latch into the
+       ``clk`` flops, whose hold is repaired.
+     - The chain check on the clock-tree and final databases (one lockup
+       latch in chain 0, none elsewhere) and the shift simulation through
+       every chain of the 1.2 netlist, run 12
+   * - P4
+     - The build compares only the 1.0 digests, so a change of a shared
+       script could change the 1.1 GDS unseen.
+     - Medium
+     - ``runs/release_1.1.sha256`` holds the run 09 digests, and make compares
+       the rebuilt 1.1 layout with them before the 1.1 sign-off and before
+       the 1.2 synthesis. It landed before any 1.2 script.
+     - The digest check on a clean clone of 84fc484, and on every build of
+       1.2 since
+   * - P5
+     - The chain check runs on the placed database, which in 1.2 has no
+       chains, and the sign-off traces none.
+     - Medium
+     - ``make recovery_chains`` runs the chain check on the clock-tree and
+       final databases of 1.2, and the level has two faults of its own for it.
+     - The level's faults ``chain_one_longer`` and ``missing_lockup``,
+       run 12
