@@ -88,6 +88,50 @@ buffers for each response) and rerouted 48 nets inside a window of
 08 in the run records.
 
 
+Release 1.2
+===========
+
+Release 1.2 is the RTL of 1.1 laid out again from synthesis, to take out most
+of the hold buffers and recover area and power. Its function, registers, ID
+value and cycle timing are those of 1.1, and it is a drop-in for 1.1: the
+outline, pins, pin order, supply straps and abstract are those of 1.0 and 1.1,
+and the port budgets, constraints and the set of timing arcs are those of 1.1.
+The views of 1.2 are built into ``build/recovery/views/``, and its timing
+models are committed under ``views/recovery/``. The figures of this section
+come from run 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.2 against 1.1
+   * - Abstract ``srs_toa.lef``
+     - The same file. The sign-off of 1.2 compares its abstract with the
+       committed 1.0 one.
+   * - Timing models
+     - Reissued as ``views/recovery/srs_toa_SS.lib``, ``_TT.lib`` and
+       ``_FF.lib``, with the arcs of 1.1. The clock trees, the logic and the
+       hold repair are new, so the arcs carry new delays and checks, and the
+       SoC must time the block with the 1.2 models.
+   * - Netlist, SPEF, GDS, constraints, reports
+     - Reissued by ``make views`` into ``build/recovery/views/``. The netlist
+       is a new synthesis, so no cell name of 1.1 carries over, and the
+       SPEF must be read with the 1.2 netlist only.
+   * - Scan chains ``srs_toa_chains.txt``
+     - Reissued with a new order. The chains are stitched after the clock
+       tree by clock leaf, still eight of 985 flops from ``scan_in[i]`` to
+       ``scan_out[i]``, but the 307 ``aclk`` flops now lead chain 0, behind
+       ``scan_in[0]``, with the lockup latch ``scan_lockup_0``, where 1.0 and
+       1.1 had them in chain 7. Test patterns of 1.1 do not apply and must
+       be generated again from the 1.2 netlist and chain file.
+
+What an integrator of 1.1 must redo for 1.2 is therefore the timing of the
+block with the 1.2 models and SPEF, the chain order and the test patterns.
+What stays is the LEF and its pins, the arcs, the port budgets of Port timing,
+the clocks and resets, the power pins and the routing rules over the block.
+
+
 Pins
 ====
 

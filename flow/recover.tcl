@@ -4,7 +4,7 @@
 # the stage then legalizes and routes again. The changes are made together and then taken back
 # on every path that ends under the setup or hold margin, until none does. Cells on a port net
 # and cells with a clock pin keep their masters, so the port budgets and the trees stay as
-# balanced, except the scan flops, whose sizes up to x3 load the clock alike.
+# balanced, except the scan flops, whose smaller sizes load the clock no more.
 
 proc size_family {name} {
   if {[regexp {^([A-Z0-9]+)x([0-9]+)f?_ASAP7_75t_(L|SL)$} $name -> base drive flavour]} {
