@@ -150,10 +150,10 @@ Figures of the sign-off command on four of these layouts:
      - 55.435
      - 8,162.1
    * - 11j
-     - see below
-     -
-     -
-     -
+     - +0.0237
+     - +0.0022
+     - 55.323
+     - not measured
    * - 11l
      - +0.0289
      - +0.0069
@@ -282,9 +282,10 @@ The hold buffers drew only 0.11 mW on the workload (0.81 mW at the default activ
 gave 0.10 mW. The recovery gave 0.13 mW in the logic, and the longer scan hops cost 0.10 mW in the
 registers. The recovery of the scan flops (11l) gave nothing measurable. Smaller clock buffers (11g,
 11j) cut the clock network's own power by about 0.22 mW at the default activity, but slowed the clock
-edges at the registers, which draw more, and took 17 ps of setup. The power goal stays open with 55.433
-mW (11l); what limits it is the fixed SRAM share and that the named measures act on less than 1% of
-the rest.
+edges at the registers, which then draw more. On the workload 11j gave 0.11 mW less than 11i, and left
+hold at +2.2 ps at sign-off, under the 5 ps target, and setup 5 ps lower. The power goal stays open
+with 55.433 mW (11l); what limits it is the fixed SRAM share and that the named measures act on less
+than 1% of the rest.
 
 Not run
 -------
