@@ -536,7 +536,7 @@ $(PNR)/3_place.def: $(PNR)/3_place.odb
 
 # continuous integration
 # Every step runs, and the last line counts them.
-ci_step = $(1) > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
+ci_step = { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
 
 test:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci && touch $(BUILD)/ci/failed

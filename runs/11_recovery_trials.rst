@@ -123,8 +123,15 @@ cells (the sign-off's cell area leaves out 93.2 um2 of taps).
      - +18.3, +7.0
      - 1,426 / 17
      - 8,252.5
+   * - 11m
+     - recovery without the smaller drives (on 11l)
+     - as 11i
+     - as 11i
+     - +24.3, +6.8
+     - as 11l
+     - 8,266.5
 
-Figures of the sign-off command on four of these layouts:
+Figures of the sign-off command on five of these layouts:
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +165,11 @@ Figures of the sign-off command on four of these layouts:
      - +0.0289
      - +0.0069
      - 55.433
+     - not measured
+   * - 11m
+     - +0.0303
+     - +0.0067
+     - 55.411
      - not measured
 
 Scan by clock leaf
@@ -280,15 +292,18 @@ in um2:
 The SRAMs draw 38.6 mW of the 55.5, and the goal of 55.0 mW asks 0.55 mW of the other 16.9 mW (3.3%).
 The hold buffers drew only 0.11 mW on the workload (0.81 mW at the default activity), and their cut
 gave 0.10 mW. The recovery gave 0.13 mW in the logic, and the longer scan hops cost 0.10 mW in the
-registers. The recovery of the scan flops (11l) gave nothing measurable. Smaller clock buffers (11g,
+registers. The recovery of the scan flops (11l) gave nothing measurable, and the smaller drives
+cost 0.02 mW on the workload for their 14 um2 (11m against 11l), as the weaker edges that they drive
+draw more in their loads. Smaller clock buffers (11g,
 11j) cut the clock network's own power by about 0.22 mW at the default activity, but slowed the clock
 edges at the registers, which then draw more. On the workload 11j gave 0.11 mW less than 11i, and left
 hold at +2.2 ps at sign-off, under the 5 ps target, and setup 5 ps lower. The power goal stays open
-with 55.433 mW (11l); what limits it is the fixed SRAM share and that the named measures act on less
+with 55.433 mW (11l), the layout that run 12 signs off, and 55.411 mW at best within the other
+targets (11m); what limits it is the fixed SRAM share and that the named measures act on less
 than 1% of the rest.
 
 Not run
 -------
 
-The trials were not signed off whole, and the sign-off judged only the four layouts above. Run 12
+The trials were not signed off whole, and the sign-off judged only the five layouts above. Run 12
 signs off the layout of the commit that it names.

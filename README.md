@@ -1,6 +1,6 @@
 # srs_toa
 
-Release 1.1.
+Release 1.2.
 
 `srs_toa` estimates the time of arrival of up to eight UEs that share one comb of an NR positioning
 SRS occasion, for a positioning base-station receiver. It despreads the comb subcarriers of two
@@ -17,6 +17,12 @@ release. The RTL and bench changes are patches in `eco/bus_error/`. A layout scr
 window along the north edge, where it replaces filler and decap, and moves, resizes or removes no other
 1.0 cell. Outline, pins and abstract are those of 1.0. The two releases are signed off as two levels,
 `srs_toa` (1.0) and `srs_toa_bus_error` (1.1).
+
+Release 1.2 lays the 1.1 RTL out again from synthesis, as a drop-in for 1.1 with the outline, pins,
+abstract, arcs and budgets of 1.1, to recover area and power. Its scan chains are stitched by clock
+leaf after the clock tree, its hold repair may use the kit's delay cells, and a recovery stage after
+routing returns cells to LVT and to smaller drives. It is the level `srs_toa_recovery`, built in
+`build/recovery/`.
 
 ![Routed layout](doc/layout.png)
 
