@@ -164,7 +164,9 @@ Open since release 1.0, none of them a miss of a target:
 
 The LEF and the three timing models are committed under `views/` and the sign-off compares them with
 the ones just built. `make views` also builds the same set for release 1.1 into `build/bus_error/views/`,
-whose timing models are committed under `views/bus_error/` and whose LEF is compared with the 1.0 one.
+whose timing models are committed under `views/bus_error/` and whose LEF is compared with the 1.0 one,
+and for release 1.2 into `build/recovery/views/`, with its timing models under `views/recovery/` and
+its LEF compared with the 1.0 one too.
 The integration notes (`doc/integration.rst`) are the reference for the integrator.
 
 ## Tools needed
@@ -186,15 +188,21 @@ It runs the model's self-checks, the sign-off command's `lock`, `design`, `bench
 `mutants` checks, the SRAM model test, synthesis and the flow through placement, equivalence of the
 placed netlist with the RTL, the early sign-off on the placed layout, the floorplan and scan check, and
 for release 1.1 the `lock`, `design` and `bench` checks, the patched testbench in the project's simulator
-and the early sign-off on its synthesized netlist. It ends with a line `N passed, N failed`.
+and the early sign-off on its synthesized netlist, and for release 1.2 the 1.0 and 1.1 layouts with their
+release digests, the 1.2 synthesis and flow through the clock tree, with the chain check on the
+clock-tree database. It ends with a line `N passed, N failed`. The rest of release 1.2 (routing, the
+recovery stage, the views, the sign-off and the project checks on the final layout, and the faults) is
+left to `make signoff`.
 
 | Target | Result |
 | --- | --- |
 | `make final` | synthesis, floorplan, power grid, placement with scan, clock tree, routing, ECO, finishing and the GDS, in `build/` |
-| `make` | `make final`, `make bus_error` and `make views` |
-| `make views` | the hand-off views of both releases in `build/views/` and `build/bus_error/views/`, and the committed copies in `views/` and `views/bus_error/` |
+| `make` | `make final`, `make bus_error`, `make recovery` and `make views` |
+| `make views` | the hand-off views of the three releases in `build/views/`, `build/bus_error/views/` and `build/recovery/views/`, and the committed copies in `views/`, `views/bus_error/` and `views/recovery/` |
 | `make bus_error` | the patched copy of the sources, its synthesis, the release digest check of the 1.0 layout, the ECO stage and the 1.1 GDS, in `build/bus_error/` |
-| `make signoff` | both levels, 1.0 then 1.1: the views, the whole sign-off, then the project's own checks |
+| `make recovery` | the 1.2 synthesis of the patched copy, its layout with scan by clock leaf and the recovery stage, and the 1.2 GDS, in `build/recovery/`, after the digest checks of 1.0 and 1.1 |
+| `make recovery_chains`, `make recovery_hold_buffers` | the chain check on the 1.2 clock-tree and final databases, and the hold-buffer bounds of 1.2 |
+| `make signoff` | the three levels, 1.0, 1.1 and 1.2 in turn: the views, the whole sign-off, then the project's own checks |
 | `make bus_error_sim`, `make bus_error_xcheck`, `make bus_error_equiv` | the patched testbench, the four-state check and the equivalence proof of release 1.1 |
 | `make choices`, `make reference_report` | the rerun of the 1.0 synthesis with its operator choices in `build/choices/`; the operators that the 1.1 reference does not build as 1.0, and its lane products against the 1.0 netlist |
 | `make sim`, `make sram_model` | every testbench run in the project's simulator, the SRAM model test |
@@ -211,14 +219,14 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 | `sim/` | simulation models of the SRAM macro and the clock-gate cell for the project's own simulations |
 | `model/` | bit-exact reference model, group latency, physical channel stimulus, case generator and self-checks |
 | `tests/cases/` | generated test vectors (configuration, samples, expected result beats and latencies) |
-| `tests/faults/` | faults of the release 1.1 decode that its sign-off plants in a copy |
+| `tests/faults/` | faults of the release 1.1 decode, and of the 1.2 scan chains, that the sign-off plants in a copy |
 | `tb/` | top-level testbench, SRAM model test, four-state reset check, scan shift bench |
 | `eco/bus_error/` | release 1.1: the RTL and testbench patches and the design file of the level |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, the release 1.1 ECO, hand-off views and picture, one script a stage |
-| `scripts/` | the project's own checks (floorplan, Vt share, clock gating, clock balance, scan chains), the hold buffer report and the netlist cone comparison |
+| `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, the release 1.1 ECO, hand-off views and picture, one script a stage, and for release 1.2 the scan stitch by clock leaf, the sizing of weak inverters and the recovery |
+| `scripts/` | the project's own checks (floorplan and chains, Vt share, clock gating, clock balance, scan chains, hold-buffer bounds), the power and area breakdown, the hold buffer report and the netlist cone comparison |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
-| `views/` | committed abstract and timing models, written by `make views`, with those of release 1.1 in `views/bus_error/` |
+| `views/` | committed abstract and timing models, written by `make views`, with those of release 1.1 in `views/bus_error/` and of release 1.2 in `views/recovery/` |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes |
 | `runs/` | run table and the records of the runs that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
