@@ -31,7 +31,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all recovery recovery_synth signoff_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -290,6 +290,10 @@ $(REC): $(REC_PNR)/6_final.gds $(REC_NETLIST)
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
 picture: $(PNR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/layout.png \
+		-rd width=840 -rd height=560 -r flow/picture.py
+
+picture_$(REC): $(REC_PNR)/6_final.gds flow/picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(REC)_layout.png \
 		-rd width=840 -rd height=560 -r flow/picture.py
 
 # the ECO window of release 1.1 (magenta), with the added cells outlined

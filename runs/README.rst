@@ -141,8 +141,19 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,368
      - 54,385
+   * - `11 <11_recovery_trials.rst>`_
+     - 2d28ccd
+     - release 1.2, GDS (flow report, extracted), trial 11l of thirteen
+     - +18.3
+     - 0
+     - +7.0
+     - none
+     - 0
+     - 8,252
+     - 54,537
 
-From run 08 on, a row gives the figures of release 1.1. Its cell count is that of the patched RTL
+From run 08 on, a row gives the figures of release 1.1, and from run 11 on of release 1.2, whose
+cells are those of its own synthesis. Its cell count is that of the patched RTL
 synthesized again, the reference for equivalence (from run 10 on with the operator choices of the 1.0
 synthesis), and not of the layout, which keeps the 1.0 netlist with 24 cells added.
 
