@@ -10,7 +10,8 @@ registers are specified in srs_toa interface and srs_toa specification. The
 outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
 
 Measured figures in this note come from run 07, the release sign-off of
-commit 0e77fb3, which passed with the release bars, except in Release 1.1.
+commit 0e77fb3, which passed with the release bars, except in Release 1.1 and
+Release 1.2.
 
 
 Release 1.1
@@ -751,6 +752,11 @@ Open items
        (``V5.M6.AUX.2``) on the new wire from ``write_addr[0]``.
      - A DRC of the SoC over the whole block is the first to check these
        cells.
+   * - In release 1.2 the power at TT on the workload stays above the goal
+       of 55.0 mW that the release set itself (run 12), because the SRAMs
+       draw 38.6 mW of it and the measures of the release act on the rest.
+     - The SoC's power budget for the block must take the figure of run 12,
+       not the goal. The locked limits of the block set no power bound.
    * - There is no timing model of the ``shift`` mode, and ``scan_en`` has
        no arcs in the models.
      - Shift timing at the SoC rests on the resolved ``shift`` SDC and the

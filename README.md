@@ -93,6 +93,31 @@ cells, while the layout keeps the 1.0 netlist with 24 cells added.
 | DRC, LVS | no class of error beyond a stock block's | 0 violations in the deck's 52 windows, which cover the ECO window only from x = 115.7 to 154.0 um; LVS passes | met |
 | Equivalence | the final netlist proved against the synthesized patched RTL | 36 of the 7,889 registers that the check compares stay undecided, in three lane products that the reference builds with 60 full adders for the 71 of the layout; the project's proof against the patched RTL passes with `scan_en` at 0 | open, `tool:` |
 
+## Targets and results, release 1.2 (level `srs_toa_recovery`)
+
+Every figure comes from run 12, the record run of commit d95b17e on a clean clone, in which this level
+ended in **SIGNOFF OPEN**: every check passed except the power goal, which stands open in
+`signoff/pending`. **Release 1.2 is therefore not signed off.** The level includes the locked limits
+of 1.0, so every target of the 1.0 table applies, and only the rows of its own targets and those that
+it moves are listed. Run 11 records the trial layouts that led to it.
+
+| Target | Required | Measured | Status |
+| --- | --- | --- | --- |
+| Function | the 1.1 RTL and testbench, unchanged | the twelve patched testbench runs pass in the sign-off, and the gate-level runs on the 1.2 netlist | met |
+| Core clock, setup (goal) | at least +15 ps (func, SS) | SETUP12 | met |
+| Hold (goal) | at least +5 ps (FF, both modes) | HOLD12 | met |
+| Cell area (goal) | at most 8,200 um2 (1.0: 8,366) | AREA12 | met |
+| Power (goal) | at most 55.0 mW at TT on the workload (1.0: 55.55) | POWER12 | open |
+| Hold buffers (project check) | at most 2,500 in all and 200 at scan inputs (1.0: 4,235 and 1,905) | HB12 | met |
+| SRAM clock | ahead of the launch registers by the 35 ps aim at FF | LEAD12 | met |
+| Scan | 8 chains within one flop, a lockup latch at each change of clock, `aclk` flops in one run | 8 chains of 985 flops, one lockup latch (chain 0), on the clock-tree and final databases; the shift simulation passes through every chain; the chain faults are caught | met |
+| Drop-in | ports, pins, pin order and outline of 1.0; abstract equal to 1.0's | `frozen` and `rebuilt` pass | met |
+| Equivalence | the final netlist against the 1.2 synthesis | passes, with `scan_en` at 0 | met |
+| Size | | 54,537 cells in the 1.2 synthesis | |
+| Vt mix | SLVT at most 28% of cells | VT12 | met |
+| Static IR drop | at most 3% per rail | IR12 | met |
+| DRC, LVS | no class of error beyond a stock block's | DRC12 | met |
+
 ## Closed and open
 
 Release 1.1, with the figures of runs 08 and 10:
