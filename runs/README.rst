@@ -151,6 +151,17 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,252
      - 54,537
+   * - `12 <12_release_1_2_record.rst>`_
+     - d95b17e
+     - whole sign-off of the three levels from a clean clone (``--record``), 1.0 SIGNOFF PASS, 1.1
+       SIGNOFF OPEN (equivalence), 1.2 SIGNOFF OPEN (power goal)
+     - +28.9
+     - 0
+     - +6.9
+     - none
+     - 0
+     - 8,159
+     - 54,529
 
 From run 08 on, a row gives the figures of release 1.1, and from run 11 on of release 1.2, whose
 cells are those of its own synthesis. Its cell count is that of the patched RTL

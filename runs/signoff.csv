@@ -49,3 +49,28 @@ srs_toa_bus_error,setup_slack_ns,0.03996
 srs_toa_bus_error,synth_cells,54385
 srs_toa_bus_error,timed_endpoints,33166
 srs_toa_bus_error,wire_length_um,306495
+srs_toa_recovery,bench_group_cycles,116490
+srs_toa_recovery,bench_group_latency,59068
+srs_toa_recovery,bench_queued_latency,59054
+srs_toa_recovery,bench_stall_directed_long_added_cycles,6319
+srs_toa_recovery,bench_stall_directed_long_stalled_cycles,6319
+srs_toa_recovery,bench_stall_directed_short_added_cycles,4215
+srs_toa_recovery,bench_stall_directed_short_stalled_cycles,4215
+srs_toa_recovery,bench_stall_long_added_cycles,56
+srs_toa_recovery,bench_stall_long_stalled_cycles,56
+srs_toa_recovery,bench_stall_short_added_cycles,218
+srs_toa_recovery,bench_stall_short_stalled_cycles,218
+srs_toa_recovery,bench_ue_cycles,6550
+srs_toa_recovery,cell_area_um2,8159.29
+srs_toa_recovery,core_area_um2,23138.5
+srs_toa_recovery,die_area_um2,24776.1
+srs_toa_recovery,excepted_endpoints,516
+srs_toa_recovery,exceptions,10
+srs_toa_recovery,hold_slack_ns,0.006909
+srs_toa_recovery,max_delays_ns,13
+srs_toa_recovery,period_ns,1
+srs_toa_recovery,power_mw,55.4331
+srs_toa_recovery,setup_slack_ns,0.028893
+srs_toa_recovery,synth_cells,54529
+srs_toa_recovery,timed_endpoints,33166
+srs_toa_recovery,wire_length_um,315532

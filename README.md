@@ -28,6 +28,7 @@ routing returns cells to LVT and to smaller drives. It is the level `srs_toa_rec
 
 The routed block, signal layers M2 to M5 (`make picture`): the SRAMs in two rows on the west side with
 their pin channels, the sample band between the rows, and the lanes, detect and result in the east part.
+The 1.2 layout is drawn in the same way in `doc/recovery_layout.png` (`make picture_recovery`).
 
 ## Targets and results, release 1.0 (level `srs_toa`)
 
@@ -103,22 +104,52 @@ it moves are listed. Run 11 records the trial layouts that led to it.
 
 | Target | Required | Measured | Status |
 | --- | --- | --- | --- |
-| Function | the 1.1 RTL and testbench, unchanged | the twelve patched testbench runs pass in the sign-off, and the gate-level runs on the 1.2 netlist | met |
-| Core clock, setup (goal) | at least +15 ps (func, SS) | SETUP12 | met |
-| Hold (goal) | at least +5 ps (FF, both modes) | HOLD12 | met |
-| Cell area (goal) | at most 8,200 um2 (1.0: 8,366) | AREA12 | met |
-| Power (goal) | at most 55.0 mW at TT on the workload (1.0: 55.55) | POWER12 | open |
-| Hold buffers (project check) | at most 2,500 in all and 200 at scan inputs (1.0: 4,235 and 1,905) | HB12 | met |
-| SRAM clock | ahead of the launch registers by the 35 ps aim at FF | LEAD12 | met |
-| Scan | 8 chains within one flop, a lockup latch at each change of clock, `aclk` flops in one run | 8 chains of 985 flops, one lockup latch (chain 0), on the clock-tree and final databases; the shift simulation passes through every chain; the chain faults are caught | met |
-| Drop-in | ports, pins, pin order and outline of 1.0; abstract equal to 1.0's | `frozen` and `rebuilt` pass | met |
+| Function | the 1.1 RTL and testbench, unchanged | the twelve patched testbench runs pass in the sign-off, the gate-level runs pass on the 1.2 netlist, and the four decode faults of 1.1 are caught | met |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.9% and 99.8%; 30 of 30 and 20 of 20 | met |
+| Core clock, setup (goal) | at least +15 ps (func, SS) | +28.9 ps (func, SS) | met |
+| Hold (goal) | at least +5 ps (FF, both modes) | +6.9 ps (FF, both modes), +22.3 ps (SS) | met |
+| Cell area (goal) | at most 8,200 um2 (1.0: 8,366) | 8,159.3 um2 | met |
+| Power (goal) | at most 55.0 mW at TT on the workload (1.0: 55.55) | 55.433 mW: SRAMs 38.62, registers 5.42, logic 8.57, clock network 2.83 | open |
+| Hold buffers (project check) | at most 2,500 in all and 200 at scan inputs (1.0: 4,235 and 1,905) | 1,426 in all, 17 at scan inputs, none at SRAM inputs (project check) | met |
+| SRAM clock | ahead of the launch registers by the 35 ps aim at FF | 43.6 to 46.0 ps (1.0: 15.8 to 19.3 ps) | met |
+| Scan | 8 chains within one flop, a lockup latch at each change of clock, `aclk` flops in one run | 8 chains of 985 flops on the clock-tree and final databases, the 307 `aclk` flops at the head of chain 0 behind one lockup latch; the shift simulation passes through every chain; both chain faults are caught | met |
+| Drop-in | ports, pins, pin order and outline of 1.0; abstract equal to 1.0's | `frozen` passes with 0 changes on each; the `rebuilt` check finds the 1.2 LEF equal to the committed 1.0 one | met |
 | Equivalence | the final netlist against the 1.2 synthesis | passes, with `scan_en` at 0 | met |
-| Size | | 54,537 cells in the 1.2 synthesis | |
-| Vt mix | SLVT at most 28% of cells | VT12 | met |
-| Static IR drop | at most 3% per rail | IR12 | met |
-| DRC, LVS | no class of error beyond a stock block's | DRC12 | met |
+| Size | about 50,000 cells plus eight SRAMs | 54,529 cells in the 1.2 synthesis (the sign-off's count) | met |
+| Vt mix | SLVT at most 28% of cells | 2.6% | met |
+| Static IR drop | at most 3% per rail | 0.65% (4.5 mV) on VDD, 0.61% on VSS, at 55.43 mW (TT, workload) | met |
+| DRC, LVS | no class of error beyond a stock block's | 0 violations in the deck's 52 windows; LVS passes | met |
 
 ## Closed and open
+
+Release 1.2, with the figures of runs 11 and 12:
+
+- The scan chains are stitched after the clock tree by clock leaf, with hops between leaves ordered by
+  the fast corner's hold slack, and the hold repair may use the kit's delay cells. The hold buffers
+  fell from 4,235 to 1,426, and from 1,905 to 17 at scan inputs.
+- The SRAM spine with one repeater leads the launch registers by 43.6 to 46.0 ps at FF in the final
+  layout, and no hold buffer remains at an SRAM input.
+- A recovery stage after routing returns cells to LVT and to smaller drives where setup keeps 25 ps by
+  the stage's extraction. Cell area fell from 8,365.6 to 8,159.3 um2.
+- The rebuilt 1.1 layout is compared with the release 1.1 digests before the 1.1 sign-off and the 1.2
+  build, and `make signoff` builds and judges all three levels from a clean checkout (run 12).
+- The chain check runs on the clock-tree and final databases, and the level's faults show it catches a
+  chain one flop longer and a missing lockup latch.
+
+Open in release 1.2:
+
+- Power is 55.433 mW at TT on the workload, over the goal of 55.0 mW, and stands in `signoff/pending`.
+  The SRAMs draw 38.62 mW of it, 16.00 mW of that fixed by the limits, so the goal asks 3.3% of the
+  rest. The cut of the hold buffers gave 0.10 mW, the recovery 0.11 mW in the logic, and the longer
+  scan hops cost 0.08 mW in the registers. The best figure within the other targets was 55.411 mW, with
+  the recovery's smaller drives left out (run 11, trial 11m), and a clock tree of smaller buffers gave
+  55.323 mW with hold at +2.2 ps, under the target.
+- The worst setup path of 1.0, through an INVx1 of 11 loads in a lane product, came from synthesis,
+  which left the smallest inverter wherever its estimate met the clock. The 1.2 clock-tree stage sizes
+  such inverters on paths near the worst slack, which took the flow's final setup from +33.6 to
+  +40.7 ps before the recovery (run 11), while synthesis itself is unchanged.
+- The trial figures of run 11 come from the flow's extraction, and the sign-off judged five of its
+  layouts for power and slack only.
 
 Release 1.1, with the figures of runs 08 and 10:
 
