@@ -135,6 +135,12 @@ Release 1.2, with the figures of runs 11 and 12:
   build, and `make signoff` builds and judges all three levels from a clean checkout (run 12).
 - The chain check runs on the clock-tree and final databases, and the level's faults show it catches a
   chain one flop longer and a missing lockup latch.
+- The worst setup path of 1.0, through an INVx1 of 11 loads in a lane product, came from synthesis,
+  which leaves the smallest inverter wherever its own estimate meets the clock, while setup repair
+  never visits paths that meet. The 1.2 clock-tree stage sizes such inverters on the paths within
+  50 ps of the worst slack, which took the flow's final setup from +33.6 to +40.7 ps before the
+  recovery (run 11). The worst path of 1.2 runs through `u_cancel`, with no INVx1 of 8 loads or more.
+  The synthesis script is that of 1.0.
 
 Open in release 1.2:
 
@@ -144,10 +150,6 @@ Open in release 1.2:
   scan hops cost 0.08 mW in the registers. The best figure within the other targets was 55.411 mW, with
   the recovery's smaller drives left out (run 11, trial 11m), and a clock tree of smaller buffers gave
   55.323 mW with hold at +2.2 ps, under the target.
-- The worst setup path of 1.0, through an INVx1 of 11 loads in a lane product, came from synthesis,
-  which left the smallest inverter wherever its estimate met the clock. The 1.2 clock-tree stage sizes
-  such inverters on paths near the worst slack, which took the flow's final setup from +33.6 to
-  +40.7 ps before the recovery (run 11), while synthesis itself is unchanged.
 - The trial figures of run 11 come from the flow's extraction, and the sign-off judged five of its
   layouts for power and slack only.
 
