@@ -132,6 +132,46 @@ block with the 1.2 models and SPEF, the chain order and the test patterns.
 What stays is the LEF and its pins, the arcs, the port budgets of Port timing,
 the clocks and resets, the power pins and the routing rules over the block.
 
+.. list-table:: Release 1.2 against 1.0, sign-off figures of runs 10 and 12
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0
+     - 1.2
+   * - Setup slack (func, SS)
+     - +40.0 ps
+     - +28.9 ps
+   * - Hold slack (FF, both modes)
+     - +7.1 ps
+     - +6.9 ps
+   * - Clock latency at the registers (SS)
+     - 219.6 ps
+     - 241.1 ps
+   * - Clock skew (SS)
+     - 22.4 ps
+     - 19.9 ps
+   * - Power at TT on the workload
+     - 55.55 mW
+     - 55.43 mW
+   * - SRAMs (Liberty and 2 mW each)
+     - 38.62 mW
+     - 38.62 mW
+   * - Clock network, registers, logic and hold buffers
+     - 2.81, 5.34, 8.78 mW
+     - 2.83, 5.42, 8.57 mW
+   * - Cell area
+     - 8,365.6 um2
+     - 8,159.3 um2
+   * - Static drop (VDD)
+     - 0.65%
+     - 0.65%
+
+The clock reaches the registers of 1.2 about 22 ps later at SS than in 1.0,
+which the timing models carry in their arcs. The timing reports of the 1.2
+views read setup +18.3 ps (func, SS) and hold +7.0 ps (FF) by the flow's own
+extraction, against +28.9 ps and +6.9 ps at sign-off.
+
 
 Pins
 ====
