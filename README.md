@@ -112,7 +112,7 @@ it moves are listed. Run 11 records the trial layouts that led to it.
 | Power (goal) | at most 55.0 mW at TT on the workload (1.0: 55.55) | 55.433 mW: SRAMs 38.62, registers 5.42, logic 8.57, clock network 2.83 | open |
 | Hold buffers (project check) | at most 2,500 in all and 200 at scan inputs (1.0: 4,235 and 1,905) | 1,426 in all, 17 at scan inputs, none at SRAM inputs (project check) | met |
 | SRAM clock | ahead of the launch registers by the 35 ps aim at FF | 43.6 to 46.0 ps (1.0: 15.8 to 19.3 ps) | met |
-| Scan | 8 chains within one flop, a lockup latch at each change of clock, `aclk` flops in one run | 8 chains of 985 flops on the clock-tree and final databases, the 307 `aclk` flops at the head of chain 0 behind one lockup latch; the shift simulation passes through every chain; both chain faults are caught | met |
+| Scan | 8 chains within one flop, a lockup latch at each change of clock, `aclk` flops in one run | 8 chains of 985 flops on the clock-tree and final databases, the 307 `aclk` flops at the head of chain 0, followed by its one lockup latch; the shift simulation passes through every chain; both chain faults are caught | met |
 | Drop-in | ports, pins, pin order and outline of 1.0; abstract equal to 1.0's | `frozen` passes with 0 changes on each; the `rebuilt` check finds the 1.2 LEF equal to the committed 1.0 one | met |
 | Equivalence | the final netlist against the 1.2 synthesis | passes, with `scan_en` at 0 | met |
 | Size | about 50,000 cells plus eight SRAMs | 54,529 cells in the 1.2 synthesis (the sign-off's count) | met |
