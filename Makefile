@@ -286,6 +286,17 @@ $(eval $(call gds_rule,$(REC_PNR)))
 
 $(REC): $(REC_PNR)/6_final.gds $(REC_NETLIST)
 
+# The 1.2 layout must give the digests of run 12, the record sign-off of release 1.2, before
+# the 1.2 sign-off and the 1.3 build.
+RELEASE_1_2_DIGEST := runs/release_1.2.sha256
+
+$(BUILD)/release_1.2.ok: $(REC_PNR)/6_final.gds $(RELEASE_1_2_DIGEST) scripts/layout_digest.py
+	python3 scripts/layout_digest.py $(REC_PNR)/6_final.def $(REC_PNR)/6_final.gds > $(BUILD)/release_1.2.sha256
+	diff $(RELEASE_1_2_DIGEST) $(BUILD)/release_1.2.sha256 || { echo "the 1.2 layout differs from release 1.2"; exit 1; }
+	touch $@
+
+release_layout: $(BUILD)/release_1.2.ok
+
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
 picture: $(PNR)/6_final.gds flow/picture.py
@@ -460,7 +471,7 @@ HOLD_BUFFER_BOUNDS := HOLD_BUFFER_MAX_TOTAL=2500 HOLD_BUFFER_MAX_SCAN=200
 signoff_$(REC): private CHECKS_FAILED := $(REC_BUILD)/own_checks.failed
 signoff_$(REC): private PNR := $(REC_PNR)
 signoff_$(REC): private NETLIST := $(REC_NETLIST)
-signoff_$(REC): $(REC_NETLIST) $(REC_PNR)/6_final.gds $(REC_BUILD)/scan/files.f $(REC_VIEW_FILES)
+signoff_$(REC): $(REC_NETLIST) $(REC_PNR)/6_final.gds $(REC_BUILD)/scan/files.f $(REC_VIEW_FILES) $(BUILD)/release_1.2.ok
 	rm -f $(CHECKS_FAILED) $(REC_BUILD)/scan/chains.txt
 	signoff run signoff/$(REC_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(REC_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(REC_BUILD)/scan/chains.log),$(REC)_scan_chains)
@@ -560,4 +571,4 @@ test:
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD)
