@@ -31,7 +31,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all sram_gating sram_gating_synth sram_gating_sources recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -253,22 +253,25 @@ $(REC)_synth: $(REC_NETLIST)
 
 # A stage's settings are written to a file that its stamp covers, so a change of setting
 # redoes the stage.
-# $(1) script, $(2) stage, $(3) input, $(4) settings, $(5) further scripts
-define rec_stage_rule
-$(REC_PNR)/$(2).settings: FORCE
+# $(1) script, $(2) stage, $(3) input, $(4) settings, $(5) further scripts, $(6) layout folder,
+# $(7) netlist, $(8) target prefix
+define level_stage_rule
+$(6)/$(2).settings: FORCE
 	@mkdir -p $$(@D)
 	@echo '$(4)' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(eval $(call stamp_rule,$(REC_PNR)/$(2).sha256,$(3) $(REC_PNR)/$(2).settings $(SDC) flow/common.tcl flow/$(1).tcl $(5) tools/tools.mk))
+$(eval $(call stamp_rule,$(6)/$(2).sha256,$(3) $(6)/$(2).settings $(SDC) flow/common.tcl flow/$(1).tcl $(5) tools/tools.mk))
 
-$(REC_PNR)/$(2).odb: private PNR := $(REC_PNR)
-$(REC_PNR)/$(2).odb: private NETLIST := $(REC_NETLIST)
-$(REC_PNR)/$(2).odb: $(REC_PNR)/$(2).sha256
-	$(4) $$(call place_and_route,flow/$(1).tcl,$(REC_PNR)/$(2).log)
+$(6)/$(2).odb: private PNR := $(6)
+$(6)/$(2).odb: private NETLIST := $(7)
+$(6)/$(2).odb: $(6)/$(2).sha256
+	$(4) $$(call place_and_route,flow/$(1).tcl,$(6)/$(2).log)
 
-$(REC)_$(1): $(REC_PNR)/$(2).odb
+$(8)_$(1): $(6)/$(2).odb
 endef
+
+rec_stage_rule = $(call level_stage_rule,$(1),$(2),$(3),$(4),$(5),$(REC_PNR),$(REC_NETLIST),$(REC))
 
 REC_SCAN := SCAN_STITCH=clock_tree
 REC_HOLD := HOLD_DELAY_CELLS=1
@@ -296,6 +299,61 @@ $(BUILD)/release_1.2.ok: $(REC_PNR)/6_final.gds $(RELEASE_1_2_DIGEST) scripts/la
 	touch $@
 
 release_layout: $(BUILD)/release_1.2.ok
+
+# release 1.3, SRAM clock gating
+# The 1.1 patches and then the gating patch are applied to a copy of rtl/ and tb/ under
+# build/sram_gating/, which is synthesized as for 1.0 and laid out with the 1.2 flow and the
+# macro gates. The build starts only once the 1.2 layout has given its release digests.
+SG := sram_gating
+SG_LEVEL := $(TOP)_$(SG)
+SG_BUILD := $(BUILD)/$(SG)
+SG_SRC := $(SG_BUILD)/src
+SG_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/$(SG)/*.patch))
+SG_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/$(SG)/design.json"))["files"]))')
+SG_BENCH_FILES := $(BENCH_FILES:%=$(SG_SRC)/%)
+SG_SYNTH := $(SG_BUILD)/synth
+SG_NETLIST := $(SG_SYNTH)/$(TOP).v
+SG_PNR := $(SG_BUILD)/pnr
+
+$(eval $(call stamp_rule,$(SG_BUILD)/sources.sha256,$(SG_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f)))
+
+$(SG_SRC)/patched: $(SG_BUILD)/sources.sha256
+	rm -rf $(SG_SRC)
+	mkdir -p $(SG_SRC)
+	cp -r rtl tb $(SG_SRC)/
+	for patch in $(SG_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(SG_SRC) < $$patch || exit 1; done
+	touch $@
+
+$(SG_RTL_FILES) $(SG_BENCH_FILES): $(SG_SRC)/patched ;
+
+$(SG)_sources: $(SG_SRC)/patched
+
+$(eval $(call stamp_rule,$(SG_SYNTH)/inputs.sha256,eco/$(SG)/design.json $(SG_RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk))
+
+$(SG_NETLIST): private RTL_FILES := $(SG_RTL_FILES)
+$(SG_NETLIST): $(SG_SYNTH)/inputs.sha256
+	$(call synthesize,$(SG_SYNTH),)
+
+$(SG)_synth: $(SG_NETLIST)
+
+# the 1.2 settings, with each macro's gate placed beside its clock pin and hung on the spine
+sg_stage_rule = $(call level_stage_rule,$(1),$(2),$(3),$(4),$(5),$(SG_PNR),$(SG_NETLIST),$(SG))
+SG_GATES := SRAM_GATES=1
+
+$(eval $(call sg_stage_rule,floorplan,1_floorplan,$(SG_NETLIST) $(BUILD)/release_1.2.ok,,))
+$(eval $(call sg_stage_rule,pdn,2_pdn,$(SG_PNR)/1_floorplan.odb,,))
+$(eval $(call sg_stage_rule,place,3_place,$(SG_PNR)/2_pdn.odb,$(REC_SCAN) $(SG_GATES),))
+$(eval $(call sg_stage_rule,cts,4_cts,$(SG_PNR)/3_place.odb,$(REC_SCAN) $(REC_HOLD) SRAM_SPINE_STEP=100 SIZE_WEAK_DRIVERS=50 $(SG_GATES),flow/scan_leaf.tcl flow/size_drivers.tcl))
+$(eval $(call sg_stage_rule,route,5_route,$(SG_PNR)/4_cts.odb,$(REC_HOLD),))
+$(eval $(call sg_stage_rule,eco,5_eco,$(SG_PNR)/5_route.odb,$(REC_HOLD),))
+$(eval $(call sg_stage_rule,eco,5_recover,$(SG_PNR)/5_eco.odb,$(REC_HOLD) ECO_INPUT=5_eco ECO_OUTPUT=5_recover ECO_RECOVER=1,flow/recover.tcl))
+$(eval $(call sg_stage_rule,final,6_final,$(SG_PNR)/5_recover.odb,FINAL_INPUT=5_recover,))
+
+$(eval $(call gds_rule,$(SG_PNR)))
+
+$(SG): $(SG_PNR)/6_final.gds $(SG_NETLIST)
+
+# release 1.3 bench
 
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
