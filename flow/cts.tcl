@@ -24,9 +24,26 @@ proc driver_location {net} {
 # macro clock pins
 # the tree builder would put the macros on a tree of their own with no relation to their
 # registers, so their clock pins are left out of it and get a spine of their own below
+# With SRAM_GATES=1 each macro is clocked through a gate of its own, and the spine drives the
+# gate's clock input instead.
+set sram_gates [expr {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES)}]
+
+proc macro_clock_sink {macro} {
+  set pin [$macro findITerm clk]
+  if {!$::sram_gates} {
+    return $pin
+  }
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] findITerm CLK]
+    }
+  }
+  error "the clock pin of [$macro getName] is not driven by a clock gate"
+}
+
 set macro_clocks {}
 foreach macro [macro_instances] {
-  set pin [$macro findITerm clk]
+  set pin [macro_clock_sink $macro]
   dict set macro_clocks [$macro getName] [$pin getNet]
   $pin disconnect
 }
@@ -56,7 +73,7 @@ proc mean_latency {clock} {
   set total 0.0
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![clocked $inst] || [[$inst getMaster] isBlock]} {
+    if {![clocked $inst] || [[$inst getMaster] isBlock] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
     if {[get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] ne $clock} {
@@ -218,11 +235,12 @@ dict for {key macros} $pairs {
   set pin_xs {}
   set pin_ys {}
   foreach macro $macros {
-    set box [[$macro findITerm clk] getBBox]
+    set sink [macro_clock_sink $macro]
+    set box [$sink getBBox]
     lappend pin_xs [expr {double([$box xCenter]) / $dbu}]
     lappend pin_ys [expr {double([$box yCenter]) / $dbu}]
-    [$macro findITerm clk] connect $root
-    lappend pins [get_pins [$macro getName]/clk]
+    $sink connect $root
+    lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
   }
   set location [list [mean $pin_xs] [mean $pin_ys]]
   set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \

@@ -110,6 +110,56 @@ if {$scan_stitch eq "placement"} {
   puts "scan: $total flops in $scan_chains chains, $lockups lockup latches"
 }
 
+# macro clock gates
+# SRAM_GATES=1 fixes each macro's gate in the pin channel, in the row of the macro's clock pin
+# and against the channel's end cap on the macro's side, ahead of the timing-driven pass, which
+# then draws the enable registers towards their gates
+if {[info exists ::env(SRAM_GATES)] && $::env(SRAM_GATES)} {
+  foreach macro [macro_instances] {
+    set pin [$macro findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq ""} {
+      error "the clock pin of [$macro getName] is not driven by a clock gate"
+    }
+
+    set pin_box [$pin getBBox]
+    set pin_x [$pin_box xCenter]
+    set pin_y [$pin_box yCenter]
+    set east_side [expr {[$macro getOrient] eq "MY"}]
+    set site_row ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set edge [expr {$east_side ? [$box xMin] : [$box xMax]}]
+      if {[$box yMin] <= $pin_y && $pin_y < [$box yMax] && abs($edge - $pin_x) < 4 * $dbu} {
+        set site_row $row
+      }
+    }
+    if {$site_row eq ""} {
+      error "no row in the pin channel beside the clock pin of [$macro getName]"
+    }
+
+    set box [$site_row getBBox]
+    set width [[$gate getMaster] getWidth]
+    set x [expr {$east_side ? [$box xMin] : [$box xMax] - $width}]
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {$inst ne $gate && [$inst isFixed] && [$other yMin] == [$box yMin]
+          && [$other xMin] < $x + $width && [$other xMax] > $x} {
+        set x [expr {$east_side ? [$other xMax] : [$other xMin] - $width}]
+      }
+    }
+    $gate setOrient [$site_row getOrient]
+    $gate setLocation $x [$box yMin]
+    $gate setPlacementStatus FIRM
+    puts [format "%s: gate at %.3f %.3f um" [$macro getName] [expr {double($x) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  }
+}
+
 global_placement -incremental -timing_driven -density $placement_density
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
