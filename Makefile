@@ -487,10 +487,11 @@ $(REC_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(RE
 # $(1) check, $(2) name; a miss fails unless signoff/pending lists the name
 own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && echo "open $(2)" || { echo "FAIL $(2)"; touch $(CHECKS_FAILED); }; }
 
-# The three levels are judged in order of release, and the target fails at the end if any had a
+# The four levels are judged in order of release, and the target fails at the end if any had a
 # miss.
-signoff: signoff_$(TOP) signoff_$(ECO) signoff_$(REC)
-	@test ! -e $(BUILD)/own_checks.failed -a ! -e $(ECO_BUILD)/own_checks.failed -a ! -e $(REC_BUILD)/own_checks.failed
+signoff: signoff_$(TOP) signoff_$(ECO) signoff_$(REC) signoff_$(SG)
+	@test ! -e $(BUILD)/own_checks.failed -a ! -e $(ECO_BUILD)/own_checks.failed -a ! -e $(REC_BUILD)/own_checks.failed \
+		-a ! -e $(SG_BUILD)/own_checks.failed
 
 signoff_$(TOP): private CHECKS_FAILED := $(BUILD)/own_checks.failed
 signoff_$(TOP): $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES) $(BUILD)/release_1.0.ok
@@ -543,28 +544,71 @@ signoff_$(REC): $(REC_NETLIST) $(REC_PNR)/6_final.gds $(REC_BUILD)/scan/files.f 
 
 # These targets have no built prerequisites, so that in the sign-off's copy of the project a
 # fault's damaged database is judged as it is and never rebuilt.
-REC_FAULTS := chain_one_longer missing_lockup
+CHAIN_FAULTS := chain_one_longer missing_lockup
 FAULT_STAGE ?= 4_cts
 CHAIN_STAGES ?= 4_cts 6_final
 
-.PHONY: $(REC)_chains $(REC)_hold_buffers $(REC_FAULTS:%=$(REC)_fault_%)
-$(REC)_chains $(REC)_hold_buffers $(REC_FAULTS:%=$(REC)_fault_%): private PNR := $(REC_PNR)
-$(REC)_chains $(REC)_hold_buffers $(REC_FAULTS:%=$(REC)_fault_%): private NETLIST := $(REC_NETLIST)
+# $(1) target prefix, $(2) build folder, $(3) layout folder, $(4) netlist, $(5) settings of the
+# chain check
+define layout_checks
+.PHONY: $(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%)
+$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private PNR := $(3)
+$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private NETLIST := $(4)
 
-$(REC)_chains:
-	@for stage in $(CHAIN_STAGES); do \
-		CHECK_STAGE=$$stage $(call place_and_route,scripts/check_floorplan.tcl,$(REC_BUILD)/floorplan_$$stage.log) \
-			&& echo "pass scan chains at $$stage" \
-			|| { grep -e '^MISS' -e 'check FAILED' $(REC_BUILD)/floorplan_$$stage.log || tail -n 5 $(REC_BUILD)/floorplan_$$stage.log; exit 1; }; \
+$(1)_chains:
+	@for stage in $$(CHAIN_STAGES); do \
+		CHECK_STAGE=$$$$stage $(5) $$(call place_and_route,scripts/check_floorplan.tcl,$(2)/floorplan_$$$$stage.log) \
+			&& echo "pass scan chains at $$$$stage" \
+			|| { grep -e '^MISS' -e 'check FAILED' $(2)/floorplan_$$$$stage.log || tail -n 5 $(2)/floorplan_$$$$stage.log; exit 1; }; \
 	done
 
-$(REC)_hold_buffers:
-	@$(HOLD_BUFFER_BOUNDS) DESIGN_FILE=$(REC_PNR)/6_final.odb \
-		$(call place_and_route,scripts/report_hold_buffers.tcl,$(REC_BUILD)/hold_buffers.log); \
-		status=$$?; grep '^HOLD BUFFERS' $(REC_BUILD)/hold_buffers.log || tail -n 5 $(REC_BUILD)/hold_buffers.log; exit $$status
+$(1)_hold_buffers:
+	@$$(HOLD_BUFFER_BOUNDS) DESIGN_FILE=$(3)/6_final.odb \
+		$$(call place_and_route,scripts/report_hold_buffers.tcl,$(2)/hold_buffers.log); \
+		status=$$$$?; grep '^HOLD BUFFERS' $(2)/hold_buffers.log || tail -n 5 $(2)/hold_buffers.log; exit $$$$status
 
-$(REC_FAULTS:%=$(REC)_fault_%): $(REC)_fault_%: tests/faults/%.tcl
-	DESIGN_FILE=$(REC_PNR)/$(FAULT_STAGE).odb $(call place_and_route,$<,$(REC_BUILD)/fault_$*.log)
+$(CHAIN_FAULTS:%=$(1)_fault_%): $(1)_fault_%: tests/faults/%.tcl
+	DESIGN_FILE=$(3)/$$(FAULT_STAGE).odb $$(call place_and_route,$$<,$(2)/fault_$$*.log)
+endef
+
+$(eval $(call layout_checks,$(REC),$(REC_BUILD),$(REC_PNR),$(REC_NETLIST)))
+
+# The 1.3 level's project checks are those of 1.2 on its own layout, with every macro clock pin
+# behind a gate of its own, the gating check of the bench runs and the proof of the final
+# netlist against the 1.3 RTL.
+# The 1.3 netlist is smaller than the one that sized the frozen outline, so its chain check
+# holds the core to the 460 rows of that outline rather than to the start utilization.
+$(eval $(call layout_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),FROZEN_ROWS=460))
+
+$(SG_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(SG_PNR)/6_final.odb $(SG_SRC)/patched
+	@mkdir -p $(@D)
+	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
+		$(SG_PNR)/6_final.v $(SG_SRC)/tb/scan_shift_tb.sv > $@
+
+$(SG_PNR)/6_final.v: $(SG_PNR)/6_final.odb
+
+.PHONY: $(SG)_equiv signoff_$(SG)
+$(SG)_equiv: private RTL_FILES := $(SG_RTL_FILES)
+$(SG)_equiv: private SYNTH := $(SG_SYNTH)
+$(SG)_equiv: $(SG_PNR)/6_final.v $(SG_RTL_FILES)
+	$(call equivalence,$(SG_BUILD)/equiv,$<)
+
+signoff_$(SG): private CHECKS_FAILED := $(SG_BUILD)/own_checks.failed
+signoff_$(SG): private PNR := $(SG_PNR)
+signoff_$(SG): private NETLIST := $(SG_NETLIST)
+signoff_$(SG): $(SG_NETLIST) $(SG_PNR)/6_final.gds $(SG_BUILD)/scan/files.f $(SG_VIEW_FILES)
+	rm -f $(CHECKS_FAILED) $(SG_BUILD)/scan/chains.txt
+	signoff run signoff/$(SG_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(SG_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(SG_BUILD)/scan/chains.log),$(SG)_scan_chains)
+	@$(call own_check,$(call simulate_gates,$(SG_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(SG_BUILD)/scan/chains.txt,$(SG_BUILD)/scan/shift.log),$(SG)_scan_shift)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_xcheck > /dev/null,$(SG)_xcheck)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_sim > /dev/null,$(SG)_sim)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(SG_BUILD)/vt_share.log),$(SG)_vt_share)
+	@$(call own_check,GATED_MACROS=8 DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(SG_BUILD)/clock_gating.log),$(SG)_clock_gating)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(SG_BUILD)/clock_balance.log),$(SG)_clock_balance)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_chains,$(SG)_chains)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_hold_buffers,$(SG)_hold_buffers)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_equiv,$(SG)_equiv)
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
@@ -629,4 +673,4 @@ test:
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD)

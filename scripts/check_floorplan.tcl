@@ -170,7 +170,14 @@ proc check_design {expect} {
   set start [expr {[netlist_area] / $core_area}]
   note [format "start utilization %.2f %% (netlist cells and macros over a core of %.2f x %.2f um)" \
     [expr {100 * $start}] [um [$core dx]] [um [$core dy]]]
-  if {abs($start - [dict get $expect utilization]) > [dict get $expect utilization_tolerance]} {
+  # A later netlist laid out in the frozen outline changes the utilization, so with
+  # FROZEN_ROWS the core is held to that row count instead.
+  if {[info exists ::env(FROZEN_ROWS)]} {
+    set rows [expr {[$core dy] / [$site getHeight]}]
+    if {$rows != $::env(FROZEN_ROWS) || [$core dy] % [$site getHeight] != 0} {
+      lappend misses [format "core of %.3f um is not %d rows" [um [$core dy]] $::env(FROZEN_ROWS)]
+    }
+  } elseif {abs($start - [dict get $expect utilization]) > [dict get $expect utilization_tolerance]} {
     lappend misses [format "start utilization %.2f %%" [expr {100 * $start}]]
   }
   foreach {name box} [list core $core die $die] {
