@@ -359,11 +359,11 @@ $(SG): $(SG_PNR)/6_final.gds $(SG_NETLIST)
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
 picture: $(PNR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/layout.png \
-		-rd width=840 -rd height=560 -r flow/picture.py
+		-rd width=600 -rd height=400 -rd lefs="$(LEF_FILES)" -r flow/picture.py
 
 picture_$(REC): $(REC_PNR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(REC)_layout.png \
-		-rd width=840 -rd height=560 -r flow/picture.py
+		-rd width=840 -rd height=560 -rd lefs="$(LEF_FILES)" -r flow/picture.py
 
 # the ECO window of release 1.1 (magenta), with the added cells outlined
 ECO_PICTURE_BOX := 102 121 192.78 128.52

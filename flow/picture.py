@@ -23,6 +23,36 @@ while not iterator.at_end():
 view.max_hier()
 view.zoom_fit()
 
+# cell sizes
+sizes = {}
+for lef_file in globals().get("lefs", "").split():
+    macro = None
+    for line in open(lef_file):
+        words = line.split()
+        if words[:1] == ["MACRO"]:
+            macro = words[1]
+        elif words[:1] == ["SIZE"] and macro:
+            sizes[macro] = (float(words[1]), float(words[3]))
+
+# Each SRAM is framed from its LEF size and labelled at its centre. The GDS holds the SRAMs as
+# empty cells, whose names the viewer would write at their origins, where mirrored pairs overlap.
+view.set_config("ghost-cells-visible", "false")
+for instance in view.cellview(0).layout().top_cell().each_inst():
+    if instance.cell.is_ghost_cell() and instance.cell.name in sizes:
+        macro_box = instance.dcplx_trans * pya.DBox(0, 0, *sizes[instance.cell.name])
+        label = pya.Annotation()
+        label.p1 = macro_box.p1
+        label.p2 = macro_box.p2
+        label.outline = pya.Annotation.OutlineBox
+        label.style = pya.Annotation.StyleLine
+        label.fmt = "SRAM"
+        label.fmt_x = ""
+        label.fmt_y = ""
+        label.main_position = pya.Annotation.PositionCenter
+        label.main_xalign = pya.Annotation.AlignCenter
+        label.main_yalign = pya.Annotation.AlignCenter
+        view.insert_annotation(label)
+
 # a detail, with the cells of one prefix outlined from the DEF and the cell LEF
 if "box" in globals():
     x0, y0, x1, y1 = (float(value) for value in box.split())
@@ -34,15 +64,6 @@ if "frame" in globals():
     outline.frame_color = 0xff00ff
     outline.line_width = 2
 if "marks" in globals():
-    sizes = {}
-    for lef_file in lefs.split():
-        macro = None
-        for line in open(lef_file):
-            words = line.split()
-            if words[:1] == ["MACRO"]:
-                macro = words[1]
-            elif words[:1] == ["SIZE"] and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
     units = 1000.0
     kept = []
     for line in open(marks):
