@@ -1,0 +1,404 @@
+================
+srs_toa releases
+================
+
+``srs_toa`` is released as one flat ASAP7 block, and each release is signed
+off as a level of its own by the sign-off command. A release is signed off
+only when its level ends in SIGNOFF PASS. The levels of releases 1.1 and 1.2
+include the locked limits of 1.0, so every target of release 1.0 applies to
+them as well. Releases 1.1 and 1.2 keep the outline, pins, pin order and
+abstract of 1.0.
+
+
+Release 1.0
+===========
+
+Release 1.0 is the level ``srs_toa``, the block as srs_toa specification
+describes it, built in ``build/``. The RTL was frozen at commit 3b2ac1e and
+the outline at commit 761fe93.
+
+Sign-off
+--------
+
+Run 07, the release sign-off of commit 0e77fb3 with the release bars of the
+sign-off command, ended in **SIGNOFF PASS**. The released layout has the
+digests of ``runs/release_1.0.sha256``, and make compares every rebuilt 1.0
+layout with them before it builds the later releases. Runs 08, 09, 10 and
+12 ended in SIGNOFF PASS for this level again, run 09 with the release bars
+and run 12 from a clean clone.
+
+Figures
+-------
+
+The figures of run 07 against the targets of the release are given in the
+README, section `Targets and results, release 1.0
+<../README.md#targets-and-results-release-10-level-srs_toa>`_.
+
+Closed
+------
+
+Closed in release 1.0, with the figures of run 07:
+
+- The SRAMs are clocked from a spine of their own ahead of their launch
+  registers. With the narrower hold repair this took the hold buffers from
+  6,228 (run 04) to 4,235 (runs 06 and 07, run record Closure at the frozen
+  outline).
+- A post-route ECO stage runs on every build.
+- Every testbench run holds each group to its exact latency, which catches the
+  last control mutant.
+- The project's SRAM model has a directed access test.
+- The hand-off views are compared with committed copies by the sign-off.
+
+Open
+----
+
+Open since release 1.0, none of them a miss of a target:
+
+- The SRAM figures (read path, power, drop) rest on the kit's typical-only
+  views, and the GDS holds the SRAMs as empty cells, so DRC and LVS took them
+  as black boxes.
+- The DRC deck covers 52 of the die's 260 windows, LVS traces metal without
+  extracting devices, and the kit has no antenna rules.
+- The SRAMs lead their launch registers by 16 to 19 ps at the fast corner,
+  short of the 35 ps that the clock tree script aims at, because the clock
+  port sits at the south edge. 69 hold buffers remain at SRAM inputs.
+- Equivalence and the sign-off RTL check compare with ``scan_en`` at 0 only.
+  In the RTL check of run 07, 1,093 of 24,374 compare points rest on random
+  simulation.
+- The exact group latency is fitted to the frozen RTL (three depths measured
+  in RTL simulation), and groups whose occasion ends while the previous group
+  is finishing are not held to it (Testbench, section Placing the stalls).
+- There is no timing model of the ``shift`` mode.
+
+
+Release 1.1
+===========
+
+Release 1.1 is the level ``srs_toa_bus_error``, built in ``build/bus_error/``.
+It answers an AXI access to an address without a register with SLVERR, where
+release 1.0 answered OKAY (srs_toa interface, section Release 1.1). It is a
+functional ECO on the routed 1.0 layout, designed in srs_toa specification,
+section Release 1.1. The 1.0 RTL, bench and scripts are unchanged and still
+rebuild the 1.0 layout with the digests of the release. The RTL and bench
+changes are patches in ``eco/bus_error/``. A layout script adds 24 cells in a
+window along the north edge, where it replaces filler and decap, and moves,
+resizes or removes no other 1.0 cell. Outline, pins and abstract are those of
+1.0.
+
+Sign-off
+--------
+
+Run 10, the record run of commit 4cd2809, ended in **SIGNOFF OPEN** for this
+level. Every check passed except equivalence, which stands open as a fault of
+the sign-off command (see Open below). Runs 08 (94d8b18) and 09 (56e8d7c, the
+release run from a clean clone) gave the same layout and figures, and in run
+09 the release bars made the same open item **SIGNOFF FAIL**. **Release 1.1 is
+therefore not signed off.** The 1.1 layout has the run 09 digests of
+``runs/release_1.1.sha256``, and make compares the rebuilt 1.1 layout with
+them before the 1.1 sign-off and the 1.2 build.
+
+Figures
+-------
+
+Every figure comes from run 10. Only the rows that the ECO moves or adds are
+listed. The other rows were measured again in run 10 and read as for release
+1.0, except the size. The 1.1 reference for equivalence, the patched RTL
+synthesized with the operator choices of the 1.0 synthesis, has 54,385 cells,
+while the layout keeps the 1.0 netlist with 24 cells added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Target
+     - Required
+     - Measured
+     - Status
+   * - Response of an address without a register
+     - SLVERR, no register changed, read data 0
+     - The twelve patched testbench runs pass in the sign-off's two-state
+       build and in the project's four-state simulator. The four-state check
+       of the responses passes.
+     - met
+   * - Faults of the decode
+     - each caught by the testbench
+     - The sign-off's ``faults`` check caught all four (a hole answered OKAY,
+       a UE write aliased from a hole, RECIP answered SLVERR, the write
+       response decoded from the read address).
+     - met
+   * - Core clock, setup
+     - 1.0 GHz
+     - +40.0 ps (func, SS), as 1.0
+     - met
+   * - Hold
+     - met at SS and FF
+     - +7.0 ps (FF, both modes), worst output port +22.7 ps
+       (``s_axi_bresp[1]``, FF)
+     - met
+   * - Added cells (goal)
+     - at most 26
+     - 24
+     - met
+   * - Removed 1.0 cells (goal)
+     - 0
+     - 0, and none resized or moved
+     - met
+   * - Rerouted nets (goal)
+     - at most 50
+     - 48
+     - met
+   * - Freeze
+     - ports, pins, pin order, outline, placement, clock tree
+     - ``frozen`` passes with 0 changes on each
+     - met
+   * - Abstract
+     - equal to 1.0's
+     - The ``rebuilt`` check passes against the committed 1.0 LEF.
+     - met
+   * - Scan
+     - 8 chains
+     - 8 chains of 985 flops, as 1.0. The shift simulation passes.
+     - met
+   * - Static IR drop, power
+     - at most 3% per rail
+     - 0.65% on VDD at 55.55 mW (TT, workload)
+     - met
+   * - Coverage, mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 99.9% and 99.8%, 30 of 30 and 20 of 20
+     - met
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 violations in the deck's 52 windows, which cover the ECO window only
+       from x = 115.7 to 154.0 um. LVS passes.
+     - met
+   * - Equivalence
+     - the final netlist proved against the synthesized patched RTL
+     - 36 of the 7,889 registers that the check compares stay undecided, in
+       three lane products that the reference builds with 60 full adders for
+       the 71 of the layout. The project's proof against the patched RTL
+       passes with ``scan_en`` at 0.
+     - open, ``tool:``
+
+Closed
+------
+
+Closed in release 1.1, with the figures of runs 08 and 10:
+
+- An access to an address without a register is answered with SLVERR
+  (srs_toa interface, section Release 1.1). No port, clock, budget or
+  register changes, and the response timing in cycles is that of 1.0.
+- The ECO adds 24 cells (decode, an AND gate and four hold buffers for each
+  response) in a window of 83.73 x 2.16 um, freed of filler and decap and
+  refilled, and reroutes 48 nets. The 1.0 layout is rebuilt from unchanged
+  scripts and compared with the release digests before the ECO starts.
+- The timing models gain an ``aclk`` arc and an ``aresetn`` arc on
+  ``s_axi_bresp[1]`` and ``s_axi_rresp[1]`` and are reissued in
+  ``views/bus_error/``. The LEF is that of 1.0.
+
+Open
+----
+
+Open in release 1.1:
+
+- Equivalence of the 1.1 netlist with the synthesized patched RTL (the
+  sign-off's ``equiv``) leaves 36 registers undecided. The reference is
+  synthesized with the operator choices of a rerun of the 1.0 synthesis
+  (``make choices``), whose netlist must equal the 1.0 one. It follows 152 of
+  its 157 operators. Two are new in the register slave, and the three others
+  are the 11 x 8 products behind the 36 registers, built with 60 full adders
+  where the layout has 71 (``make reference_report``). Seventeen trial
+  builds, listed in the record of run 10, did not keep them. The check's
+  solver stops at a fixed conflict limit, so the item is listed in
+  ``signoff/pending`` as a fault of the sign-off command. The project's own
+  proof (``make bus_error_equiv``, guided by the 1.0 synthesis) passed in run
+  10 with ``scan_en`` at 0, and the sign-off's ``rtl`` check, which rests
+  partly on random simulation, passed too.
+- No mutant of the sign-off's draw falls in the new decode, so the level lists
+  four faults of its own, which the sign-off saw caught in run 10 (Testbench,
+  section Release 1.1). They run against the testbench only, not against the
+  four-state check.
+- The sign-off DRC of runs 08 and 10 did not cover the write decode or the
+  read hold buffers, and 1.1 adds one stock marker (``V5.M6.AUX.2``) on the
+  new wire from ``write_addr[0]``.
+
+
+Release 1.2
+===========
+
+Release 1.2 is the level ``srs_toa_recovery``, built in ``build/recovery/``.
+It lays the 1.1 RTL out again from synthesis, as a drop-in for 1.1 with the
+outline, pins, abstract, arcs and budgets of 1.1, to recover area and power.
+Its scan chains are stitched by clock leaf after the clock tree, its hold
+repair may use the kit's delay cells, and a recovery stage after routing
+returns cells to LVT and to smaller drives. The stages and targets are given
+in srs_toa specification, section Release 1.2.
+
+Sign-off
+--------
+
+Run 12, the record run of commit d95b17e on a clean clone, ended in
+**SIGNOFF OPEN** for this level. Every check passed except the power goal,
+which stands open in ``signoff/pending``. **Release 1.2 is therefore not
+signed off**, and no release run followed. Run 11 records the trial layouts
+that led to it. The 1.2 layout has the run 12 digests of
+``runs/release_1.2.sha256``.
+
+Figures
+-------
+
+Every figure comes from run 12. Only the rows of the release's own targets and
+those that it moves are listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Target
+     - Required
+     - Measured
+     - Status
+   * - Function
+     - the 1.1 RTL and testbench, unchanged
+     - The twelve patched testbench runs pass in the sign-off, the gate-level
+       runs pass on the 1.2 netlist, and the four decode faults of 1.1 are
+       caught.
+     - met
+   * - Coverage, mutants
+     - 90% lines and branches, 85% and 70% of mutants
+     - 99.9% and 99.8%, 30 of 30 and 20 of 20
+     - met
+   * - Core clock, setup (goal)
+     - at least +15 ps (func, SS)
+     - +28.9 ps (func, SS)
+     - met
+   * - Hold (goal)
+     - at least +5 ps (FF, both modes)
+     - +6.9 ps (FF, both modes), +22.3 ps (SS)
+     - met
+   * - Cell area (goal)
+     - at most 8,200 um2 (1.0: 8,366)
+     - 8,159.3 um2
+     - met
+   * - Power (goal)
+     - at most 55.0 mW at TT on the workload (1.0: 55.55)
+     - 55.433 mW, of which SRAMs 38.62, registers 5.42, logic 8.57 and clock
+       network 2.83
+     - open
+   * - Hold buffers (project check)
+     - at most 2,500 in all and 200 at scan inputs (1.0: 4,235 and 1,905)
+     - 1,426 in all, 17 at scan inputs, none at SRAM inputs
+     - met
+   * - SRAM clock
+     - ahead of the launch registers by the 35 ps aim at FF
+     - 43.6 to 46.0 ps (1.0: 15.8 to 19.3 ps)
+     - met
+   * - Scan
+     - 8 chains within one flop, a lockup latch at each change of clock,
+       ``aclk`` flops in one run
+     - 8 chains of 985 flops on the clock-tree and final databases, with the
+       307 ``aclk`` flops at the head of chain 0, followed by its one lockup
+       latch. The shift simulation passes through every chain, and both chain
+       faults are caught.
+     - met
+   * - Drop-in
+     - ports, pins, pin order and outline of 1.0, abstract equal to 1.0's
+     - ``frozen`` passes with 0 changes on each. The ``rebuilt`` check finds
+       the 1.2 LEF equal to the committed 1.0 one.
+     - met
+   * - Equivalence
+     - the final netlist against the 1.2 synthesis
+     - passes, with ``scan_en`` at 0
+     - met
+   * - Size
+     - about 50,000 cells plus eight SRAMs
+     - 54,529 cells in the 1.2 synthesis (the sign-off's count)
+     - met
+   * - Vt mix
+     - SLVT at most 28% of cells
+     - 2.6%
+     - met
+   * - Static IR drop
+     - at most 3% per rail
+     - 0.65% (4.5 mV) on VDD, 0.61% on VSS, at 55.43 mW (TT, workload)
+     - met
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 violations in the deck's 52 windows. LVS passes.
+     - met
+
+.. figure:: recovery_layout.png
+   :alt: The routed 1.2 block, signal layers M2 to M5
+
+   The routed 1.2 block, drawn by ``make picture_recovery`` in the same way
+   as the README's picture of 1.0, from the 1.2 layout of run 12 rebuilt with
+   its release digests.
+
+Closed
+------
+
+Closed in release 1.2, with the figures of runs 11 and 12:
+
+- The scan chains are stitched after the clock tree by clock leaf, with hops
+  between leaves ordered by the fast corner's hold slack, and the hold repair
+  may use the kit's delay cells. The hold buffers fell from 4,235 to 1,426,
+  and from 1,905 to 17 at scan inputs.
+- The SRAM spine with one repeater leads the launch registers by 43.6 to
+  46.0 ps at FF in the final layout, and no hold buffer remains at an SRAM
+  input.
+- A recovery stage after routing returns cells to LVT and to smaller drives
+  where setup keeps 25 ps by the stage's extraction. Cell area fell from
+  8,365.6 to 8,159.3 um2.
+- The rebuilt 1.1 layout is compared with the release 1.1 digests before the
+  1.1 sign-off and the 1.2 build, and ``make signoff`` builds and judges all
+  three levels from a clean checkout (run 12).
+- The chain check runs on the clock-tree and final databases, and the level's
+  faults show it catches a chain one flop longer and a missing lockup latch.
+- The worst setup path of 1.0, through an INVx1 of 11 loads in a lane
+  product, came from synthesis, which leaves the smallest inverter wherever
+  its own estimate meets the clock, while setup repair never visits paths that
+  meet. The 1.2 clock-tree stage sizes such inverters on the paths within
+  50 ps of the worst slack, which took the flow's final setup from +33.6 to
+  +40.7 ps before the recovery (run 11). The worst path of 1.2 runs through
+  ``u_cancel``, with no INVx1 of 8 loads or more. The synthesis script is
+  that of 1.0.
+
+Open
+----
+
+Open in release 1.2:
+
+- Power is 55.433 mW at TT on the workload, over the goal of 55.0 mW, and
+  stands in ``signoff/pending``. The SRAMs draw 38.62 mW of it, 16.00 mW of
+  that fixed by the limits, so the goal asks 3.3% of the rest. The cut of the
+  hold buffers gave 0.10 mW, the recovery 0.11 mW in the logic, and the
+  longer scan hops cost 0.08 mW in the registers. The best figure within the
+  other targets was 55.411 mW, with the recovery's smaller drives left out
+  (run 11, trial 11m), and a clock tree of smaller buffers gave 55.323 mW with
+  hold at +2.2 ps, under the target.
+- The trial figures of run 11 come from the flow's extraction, and the
+  sign-off judged five of its layouts for power and slack only.
+
+The open items of releases 1.0 and 1.1 still stand (run 12). In its own
+layout, release 1.2 closes the SRAM clock lead and the hold buffers at SRAM
+inputs.
+
+
+Release 1.3
+===========
+
+Release 1.3 is the level ``srs_toa_sram_gating``, built in
+``build/sram_gating/``. It is the 1.1 RTL with a clock gate for each SRAM
+macro, laid out again with the 1.2 flow. The macro clocks were the only
+ungated clocks of the block, and the SRAMs drew 38.62 of the 55.43 mW of
+release 1.2 in run 12.
+
+Each SRAM wrapper has a gate of its own (``sram_clock_gate``), enabled by the
+macro's bit of the registered enable of its half of the buffer, with its test
+input on ``scan_en`` like the other gates. The chip enable, its stall term and
+the read capture are unchanged. The change is a patch in ``eco/sram_gating/``,
+applied after the 1.1 patches to a copy of the sources, and the build starts
+only once the 1.2 layout has given its release digests.
+
+Release 1.3 is in progress. It has no run, commit or figures yet, and nothing
+of it is closed.
