@@ -126,4 +126,5 @@ Not run
 -------
 
 The release bars were not applied to 1.2, since the level is open. The shift mode still has no
-timing model. The other open items of 1.0 and 1.1 stand, as the README lists them.
+timing model. The other open items of 1.0 and 1.1 stand, as `srs_toa releases <../doc/releases.rst>`_
+lists them.
