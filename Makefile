@@ -354,6 +354,53 @@ $(eval $(call gds_rule,$(SG_PNR)))
 $(SG): $(SG_PNR)/6_final.gds $(SG_NETLIST)
 
 # release 1.3 bench
+# The locked 1.1 bench runs on the 1.3 copy with the gating check bound into the buffer, which
+# also counts the edges at each macro clock pin. SG_BENCH_RTL can name another RTL folder, such as
+# a faulty copy. Every run is made, and the target fails if any of them did.
+SG_BENCH_RTL ?= $(SG_SRC)/rtl
+SG_CHECK := eco/$(SG)/sram_gating_check.sv
+SG_SIM := $(SG_BUILD)/sim
+SG_FULL_BENCH := $(SG_BUILD)/bench
+
+.PHONY: $(SG)_sim $(SG)_bench $(SG)_xcheck
+
+# The count lines follow the bench's verdict, so the verdict is read from the last other line.
+# $(1) log folder, $(2) pattern of the plusargs to run
+define sg_bench_runs
+	@mkdir -p $(1)
+	printf '%s\n' $(SG_RTL_FILES:$(SG_SRC)/rtl/%=$(SG_BENCH_RTL)/%) $(SIM_MODELS) $(SG_CHECK) $(SG_BENCH_FILES) > $(1)/files.f
+	python3 -c 'import json; print("\n".join(json.load(open("eco/$(SG)/design.json"))["bench"]["plusargs"]))' \
+		| grep -E '$(2)' > $(1)/runs.txt
+	@rm -f $(1)/failed
+	@while read -r plusargs; do \
+		name=$$(echo $$plusargs | tr -d + | tr ' ' ,); \
+		log=$(1)/$$name.log; \
+		start=$$(date +%s); \
+		$(call simulate,$(1)/files.f,$(BENCH_TOP),$(SEED),$$plusargs,$$log) \
+			&& grep -v '^gated edges ' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
+			&& grep -q '^gated edges total: ' $$log \
+			&& echo "pass $$plusargs in $$(( $$(date +%s) - start )) s" \
+			|| { reason=$$(grep -m 1 -o -e 'BENCH FAIL.*' -e 'macro clock edge without chip enable.*' $$log); \
+				echo "FAIL $$plusargs: $${reason:-see $$log}"; echo "$$plusargs" >> $(1)/failed; }; \
+	done < $(1)/runs.txt
+	@test ! -e $(1)/failed || { echo "failed runs: $$(paste -sd , $(1)/failed)"; exit 1; }
+endef
+
+$(SG)_sim: $(SG_SRC)/patched $(SG_CHECK)
+	$(call sg_bench_runs,$(SG_SIM),^\+test=(workload|stall))
+
+$(SG)_bench: $(SG_SRC)/patched $(SG_CHECK)
+	$(call sg_bench_runs,$(SG_FULL_BENCH),^\+test=)
+
+# The four-state list predates the macro gates, so the gate and its cell model are added.
+$(SG)_xcheck: $(SG_SRC)/patched
+	{ sed -e 's|^rtl/|$(SG_BENCH_RTL)/|' -e 's|^tb/|$(SG_SRC)/tb/|' $(SG_SRC)/tb/srs_toa_xcheck.f; \
+		grep -qx 'rtl/sram_clock_gate.sv' $(SG_SRC)/tb/srs_toa_xcheck.f || echo $(SG_BENCH_RTL)/sram_clock_gate.sv; \
+		grep -qx 'sim/ICGx4DC_ASAP7_75t_L.sv' $(SG_SRC)/tb/srs_toa_xcheck.f || echo sim/ICGx4DC_ASAP7_75t_L.sv; \
+	} > $(SG_BUILD)/xcheck.f
+	$(call simulate,$(SG_BUILD)/xcheck.f,srs_toa_xcheck_tb,$(SEED),$(XCHECK_FLAGS),$(SG_BUILD)/xcheck.log) \
+		&& tail -n 1 $(SG_BUILD)/xcheck.log | grep -qx 'XCHECK PASS' \
+		&& echo "pass $(SG)_xcheck" || { echo "FAIL $(SG)_xcheck, see $(SG_BUILD)/xcheck.log"; exit 1; }
 
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.

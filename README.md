@@ -136,6 +136,7 @@ left to `make signoff`.
 | `make recovery_chains`, `make recovery_hold_buffers` | the chain check on the 1.2 clock-tree and final databases, and the hold-buffer bounds of 1.2 |
 | `make signoff` | the three levels, 1.0, 1.1 and 1.2 in turn: the views, the whole sign-off, then the project's own checks |
 | `make bus_error_sim`, `make bus_error_xcheck`, `make bus_error_equiv` | the patched testbench, the four-state check and the equivalence proof of release 1.1 |
+| `make sram_gating_sim`, `make sram_gating_bench`, `make sram_gating_xcheck` | the workload and stall runs and all runs of the 1.1 testbench on the 1.3 copy with the macro gating check, and the four-state check of release 1.3 |
 | `make choices`, `make reference_report` | the rerun of the 1.0 synthesis with its operator choices in `build/choices/`; the operators that the 1.1 reference does not build as 1.0, and its lane products against the 1.0 netlist |
 | `make sim`, `make sram_model` | every testbench run in the project's simulator, the SRAM model test |
 | `make equiv`, `make early` | equivalence of the placed netlist, early sign-off of the placed layout |
@@ -151,13 +152,13 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 | `sim/` | simulation models of the SRAM macro and the clock-gate cells for the project's own simulations |
 | `model/` | bit-exact reference model, group latency, physical channel stimulus, case generator and self-checks |
 | `tests/cases/` | generated test vectors (configuration, samples, expected result beats and latencies) |
-| `tests/faults/` | faults of the release 1.1 decode, and of the 1.2 scan chains, that the sign-off plants in a copy |
+| `tests/faults/` | faults of the release 1.1 decode, of the 1.2 scan chains and of a 1.3 macro clock gate, planted in a copy |
 | `tb/` | top-level testbench, SRAM model test, four-state reset check, scan shift bench |
 | `eco/bus_error/` | release 1.1: the RTL and testbench patches and the design file of the level |
-| `eco/sram_gating/` | release 1.3: the RTL patch and the design file of the level |
+| `eco/sram_gating/` | release 1.3: the RTL patch, the design file of the level and the macro gating check |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, the release 1.1 ECO, hand-off views and picture, one script a stage, and for release 1.2 the scan stitch by clock leaf, the sizing of weak inverters and the recovery |
-| `scripts/` | the project's own checks (floorplan and chains, Vt share, clock gating, clock balance, scan chains, hold-buffer bounds), the power and area breakdown, the hold buffer report and the netlist cone comparison |
+| `scripts/` | the project's own checks (floorplan and chains, Vt share, clock gating, clock balance, scan chains, hold-buffer bounds), the power and area breakdown, the hold buffer report, the netlist cone comparison and the expected power of release 1.3 |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `views/` | committed abstract and timing models, written by `make views`, with those of release 1.1 in `views/bus_error/` and of release 1.2 in `views/recovery/` |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes, releases (`releases.rst`) |
