@@ -165,4 +165,4 @@ needs = ["build/sram_gating/pnr/4_cts.odb", "build/sram_gating/pnr/6_final.odb",
 name = "sram_gate_stuck_open"
 patch = "tests/faults/sram_gate_stuck_open.patch"
 command = "make -s sram_gating_sim"
-says = "macro clock edge without chip enable"
+says = "macro clock edge without chip enable: u_sram h=0 n=2"
