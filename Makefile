@@ -429,12 +429,23 @@ picture_$(ECO): $(ECO_PNR)/6_final.gds flow/picture.py
 VIEW_MODES := func shift
 VIEW_CORNERS := SS TT FF
 VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix $(mode)_,$(VIEW_CORNERS)))
-view_files = $(addprefix $(1)/$(TOP),.gds .lef .v .spef _chains.txt $(VIEW_CORNERS:%=_%.lib) \
-	$(VIEW_TIMING:%=_%.sdc)) $(VIEW_TIMING:%=$(1)/reports/%_summary.rpt) $(1)/reports/models.rpt
+# A func model is named by its corner alone, as in release 1.0, and a model of another mode
+# also by the mode.
+# $(1) views folder, $(2) further modes with timing models
+view_models = $(VIEW_CORNERS:%=$(1)/$(TOP)_%.lib) \
+	$(foreach mode,$(2),$(VIEW_CORNERS:%=$(1)/$(TOP)_$(mode)_%.lib))
+view_files = $(addprefix $(1)/$(TOP),.gds .lef .v .spef _chains.txt) $(call view_models,$(1),$(2)) \
+	$(VIEW_TIMING:%=$(1)/$(TOP)_%.sdc) $(VIEW_TIMING:%=$(1)/reports/%_summary.rpt) $(1)/reports/models.rpt
 view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 
-# $(1) views folder, $(2) layout folder
+# $(1) views folder, $(2) mode
+define mode_model_rule
+$(1)/$(TOP)_$(2)_%.lib: $(1)/$(TOP)_$(2)_%.sdc flow/views.tcl
+	VIEWS=$(1) VIEW_MODE=$(2) VIEW_CORNER=$$* $$(call place_and_route,flow/views.tcl,$(1)/logs/$(2)_$$*_lib.log)
+endef
+
+# $(1) views folder, $(2) layout folder, $(3) further modes with timing models (optional)
 define views_rules
 $(1)/%: private PNR := $(2)
 
@@ -448,6 +459,8 @@ $(1)/$(TOP)_%.sdc: $(2)/6_final.odb $(VIEW_MODES:%=constraints/$(TOP)_%.sdc) flo
 $(1)/$(TOP)_%.lib: $(1)/$(TOP)_func_%.sdc flow/views.tcl
 	VIEWS=$(1) VIEW_CORNER=$$* $$(call place_and_route,flow/views.tcl,$(1)/logs/$$*_lib.log)
 
+$(foreach mode,$(3),$(eval $(call mode_model_rule,$(1),$(mode))))
+
 $(1)/$(TOP).lef: $(2)/6_final.odb flow/common.tcl flow/views_common.tcl flow/views_lef.tcl
 	@mkdir -p $(1)/logs
 	VIEWS=$(1) $$(call place_and_route,flow/views_lef.tcl,$(1)/logs/lef.log)
@@ -456,9 +469,9 @@ $(1)/reports/%_summary.rpt $(1)/reports/%_paths.rpt: $(1)/$(TOP)_%.sdc flow/view
 	VIEWS=$(1) VIEW_MODE=$$(call view_mode,$$*) VIEW_CORNER=$$(call view_corner,$$*) \
 		$$(call place_and_route,flow/views_timing.tcl,$(1)/logs/$$*_timing.log)
 
-# the models are read back together, to see that each corner carries its own figures
-$(1)/reports/models.rpt: $(VIEW_CORNERS:%=$(1)/$(TOP)_%.lib) $(1)/$(TOP).v flow/views_check.tcl
-	VIEWS=$(1) $$(call place_and_route,flow/views_check.tcl,$(1)/logs/models.log)
+# the models are read back together, to see that each corner and mode carries its own figures
+$(1)/reports/models.rpt: $(call view_models,$(1),$(3)) $(1)/$(TOP).v flow/views_check.tcl
+	VIEWS=$(1) MODEL_MODES="func $(3)" $$(call place_and_route,flow/views_check.tcl,$(1)/logs/models.log)
 
 $(1)/$(TOP)_chains.txt: $(2)/6_final.odb scripts/scan_chains.tcl
 	@mkdir -p $(1)/logs
