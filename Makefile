@@ -519,7 +519,20 @@ views/$(REC)/%: $(REC_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(VIEW_FILES) $(COMMITTED_VIEWS) $(ECO_VIEW_FILES) $(ECO_COMMITTED_VIEWS) $(REC_VIEW_FILES) $(REC_COMMITTED_VIEWS)
+# The 1.3 timing models cover the shift mode as well, and all six have committed copies
+# under views/$(SG)/.
+SG_VIEWS := $(SG_BUILD)/views
+SG_VIEW_FILES := $(call view_files,$(SG_VIEWS),shift)
+SG_COMMITTED_VIEWS := $(call view_models,views/$(SG),shift)
+
+$(eval $(call views_rules,$(SG_VIEWS),$(SG_PNR),shift))
+
+views/$(SG)/%: $(SG_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES) $(COMMITTED_VIEWS) $(ECO_VIEW_FILES) $(ECO_COMMITTED_VIEWS) $(REC_VIEW_FILES) $(REC_COMMITTED_VIEWS) \
+	$(SG_VIEW_FILES) $(SG_COMMITTED_VIEWS)
 
 # sign-off
 # The command judges the layout, and the project's own checks cover the rest. Every check runs, and
