@@ -56,6 +56,42 @@ proc clock_source {net} {
   return {loop -}
 }
 
+# the loads of a clock net, followed forward through buffers and inverters
+proc clock_loads {net} {
+  set loads {}
+  set nets [list $net]
+  for {set depth 0} {[llength $nets] && $depth < 200} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach port [$net getBTerms] {
+        lappend loads "port [$port getName]"
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|CKINVDC|HB)} [[$inst getMaster] getName]]} {
+          lappend loads "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
+# names as the RTL gives them, without the escapes of the DEF
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
 # classify every flop
 set flops 0
 set gated 0
@@ -85,6 +121,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# classify every macro clock pin
+# The macro LEF marks no pin as a clock, so the pin named clk is taken.
+set macros 0
+set gated_macros {}
+set macros_by_port {}
+set unresolved_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  set clock_pin [$inst findITerm clk]
+  set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
+  lassign [clock_source $net] kind name
+  switch $kind {
+    gate {
+      dict lappend gated_macros $name [$inst getName]
+    }
+    port {
+      dict incr macros_by_port $name
+    }
+    default {
+      lappend unresolved_macros "[plain [$inst getName]] $kind [plain $name]"
+    }
+  }
+}
+
 # table
 puts [format "%-60s %8s" "clock gate" flops]
 foreach gate [lsort -dictionary [dict keys $by_gate]] {
@@ -95,6 +158,21 @@ foreach port [lsort [dict keys $by_port]] {
 }
 puts [format "%d clock gates, %d flops, %d gated, %d unresolved" \
   [dict size $by_gate] $flops $gated [llength $unresolved]]
+
+puts ""
+puts [format "%-60s %s" "macro clock gate" macros]
+set gated_macro_count 0
+foreach gate [lsort -dictionary [dict keys $gated_macros]] {
+  set names [dict get $gated_macros $gate]
+  incr gated_macro_count [llength $names]
+  puts [format "%-60s %s" [plain $gate] [join [lsort -dictionary [lmap name $names {plain $name}]] ", "]]
+}
+set port_macro_count 0
+foreach port [lsort [dict keys $macros_by_port]] {
+  incr port_macro_count [dict get $macros_by_port $port]
+  puts [format "%-60s %d" "ungated, from port $port" [dict get $macros_by_port $port]]
+}
+puts [format "macro clock pins: %d, %d gated, %d from a port" $macros $gated_macro_count $port_macro_count]
 
 # verdict
 if {[llength $unresolved]} {
@@ -108,5 +186,53 @@ if {$flops == 0 || [dict size $by_gate] == 0} {
   puts "CLOCK GATING FAIL: $flops flops and [dict size $by_gate] clock gates in $design_file"
   exit 1
 }
-puts [format "CLOCK GATING: %.1f%% of flops gated (%d of %d)" [expr {100.0 * $gated / $flops}] $gated $flops]
+if {[llength $unresolved_macros]} {
+  foreach line $unresolved_macros {
+    puts "unresolved macro clock: $line"
+  }
+  puts "CLOCK GATING FAIL: [llength $unresolved_macros] macro clock pins that reach no gate or port"
+  exit 1
+}
+set share [format "%.1f%% of flops gated (%d of %d)" [expr {100.0 * $gated / $flops}] $gated $flops]
+if {![info exists ::env(GATED_MACROS)]} {
+  puts "CLOCK GATING: $share"
+  exit 0
+}
+
+# macro gates, when a count is asked for
+# Each gate must drive its one macro clock pin and nothing else, through buffers and inverters
+# at most.
+set wanted $::env(GATED_MACROS)
+if {![string is digit -strict $wanted]} {
+  puts "CLOCK GATING FAIL: GATED_MACROS is '$wanted', not a count"
+  exit 1
+}
+set shared {}
+foreach gate [dict keys $gated_macros] {
+  set output NULL
+  foreach iterm [[$block findInst $gate] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set loads [expr {$output eq "NULL" ? {} : [clock_loads $output]}]
+  if {[llength $loads] != 1} {
+    lappend shared "[plain $gate] drives [llength $loads] loads ([join [lrange [lsort -dictionary $loads] 0 3] {, }])"
+  }
+}
+foreach line [lsort -dictionary $shared] {
+  puts "shared macro gate: $line"
+}
+if {$gated_macro_count != $wanted || [llength $shared]} {
+  set reasons {}
+  if {$gated_macro_count != $wanted} {
+    lappend reasons "$gated_macro_count of $macros macro clock pins driven by a clock gate, $wanted wanted"
+  }
+  if {[llength $shared]} {
+    lappend reasons "[llength $shared] of [dict size $gated_macros] macro gates drive other loads"
+  }
+  puts "CLOCK GATING FAIL: [join $reasons {, }]"
+  exit 1
+}
+puts "CLOCK GATING: $share, $gated_macro_count of $macros macro clock pins gated, each by a gate of its own"
 exit 0
