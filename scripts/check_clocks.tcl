@@ -201,6 +201,52 @@ proc insertion_delay {pin corner clock} {
   return [expr {($early + $late) / 2.0 - [dict get $edges $clock]}]
 }
 
+# late rising transition at a pin, in ps
+proc rise_transition {pin corner} {
+  global problems
+  with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    lappend problems "no rising transition at $pin at $corner"
+    return ""
+  }
+  return $late
+}
+
+# max_transition of a pin in a Liberty file, in ps, from the pin's own group or else from the
+# library default, with where it was found
+proc liberty_limit {path pin} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all {/\*.*?\*/} $text {} text
+  set scale 1000.0
+  if {[regexp {time_unit\s*:\s*"?1(ps|ns)"?} $text -> unit] && $unit eq "ps"} {
+    set scale 1.0
+  }
+  if {[regexp -indices "pin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $text start]} {
+    set depth 1
+    set own ""
+    set first [expr {[string first "\{" $text [lindex $start 1]] + 1}]
+    for {set index $first} {$depth && $index < [string length $text]} {incr index} {
+      set char [string index $text $index]
+      if {$char eq "\{"} {
+        incr depth
+      } elseif {$char eq "\}"} {
+        incr depth -1
+      } elseif {$depth == 1} {
+        append own $char
+      }
+    }
+    if {[regexp {(^|[\s;])max_transition\s*:\s*([0-9.eE+-]+)} $own -> - value]} {
+      return [list [expr {$value * $scale}] "max_transition of $pin"]
+    }
+  }
+  if {[regexp {default_max_transition\s*:\s*([0-9.eE+-]+)} $text -> value]} {
+    return [list [expr {$value * $scale}] "default_max_transition, none on $pin"]
+  }
+  return {}
+}
+
 proc mean {values} {
   if {![llength $values]} {
     return 0.0
@@ -209,6 +255,7 @@ proc mean {values} {
 }
 
 set balance {}
+set transitions {}
 foreach {corner label} $corners {
   puts "\n$corner corner ($label), insertion delay in ps"
 
@@ -256,7 +303,7 @@ foreach {corner label} $corners {
   # enables, with the worst slack of the read path and at the macro inputs
   set check [expr {$label eq "SS" ? "max" : "min"}]
   puts [format "%-48s %7s %8s %8s %8s %8s %8s" sram clock capture launch \
-    "read $check" "input $check" ""]
+    "read $check" "input $check" "rise tr"]
   foreach macro $macros {
     if {![dict exists $sram_clock_pins $macro]} {
       continue
@@ -278,10 +325,39 @@ foreach {corner label} $corners {
     }
     set read [worst_slack $check $corner -from [get_pins $pin]]
     set input [worst_slack $check $corner -to [get_pins [dict get $data_inputs $macro]]]
-    puts [format "%-48s %7.1f %+8.1f %+8.1f %8s %8s" $macro $arrival {*}$means \
-      [expr {$read eq "none" ? $read : [format %.1f $read]}] [expr {$input eq "none" ? $input : [format %.1f $input]}]]
+    set transition [rise_transition $pin $corner]
+    if {$transition ne ""} {
+      dict set transitions $label $macro $transition
+    }
+    puts [format "%-48s %7.1f %+8.1f %+8.1f %8s %8s %8s" $macro $arrival {*}$means \
+      [expr {$read eq "none" ? $read : [format %.1f $read]}] [expr {$input eq "none" ? $input : [format %.1f $input]}] \
+      [expr {$transition eq "" ? "none" : [format %.1f $transition]}]]
   }
   puts "(capture and launch: mean flop insertion delay less the macro's, so a positive figure means the macro leads)"
+  puts "(rise tr: late rising transition at the macro's clock pin)"
+}
+
+# sram clock pin transition at SS
+# The limit is reported and not judged here, because the sign-off's electrical check covers it.
+puts ""
+if {[dict exists $transitions SS]} {
+  set worst_macro ""
+  dict for {macro transition} [dict get $transitions SS] {
+    if {$worst_macro eq "" || $transition > [dict get $transitions SS $worst_macro]} {
+      set worst_macro $macro
+    }
+  }
+  set macro_liberty [lsearch -inline [corner_libraries SS] */$macro_master.lib]
+  set limit [liberty_limit $macro_liberty clk]
+  if {[llength $limit]} {
+    set limit_text [format "limit %.0f ps in the macro view, its %s" {*}$limit]
+  } else {
+    set limit_text "no max_transition for clk found in [file tail $macro_liberty]"
+  }
+  puts [format "sram clock pins: worst rise transition %.1f ps at SS, %s (%s)" \
+    [dict get $transitions SS $worst_macro] $worst_macro $limit_text]
+} else {
+  lappend problems "no sram clock pin transition at SS"
 }
 
 # verdict
