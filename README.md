@@ -95,6 +95,11 @@ the ones just built. `make views` also builds the same set for release 1.1 into 
 whose timing models are committed under `views/bus_error/` and whose LEF is compared with the 1.0 one,
 and for release 1.2 into `build/recovery/views/`, with its timing models under `views/recovery/` and
 its LEF compared with the 1.0 one too.
+Release 1.3 adds timing models of the `shift` mode (`srs_toa_shift_SS.lib` and so on, written from the
+resolved shift SDC), and its six models are committed under `views/sram_gating/`. Note that the
+kit's scan flops keep an unconditional setup and hold arc on D, so `scan_en` at 1 removes no
+functional path, and shift models written once from the 1.2 layout differ from the func ones in a
+few lines only (minimum periods by under 0.01 ps).
 The integration notes (`doc/integration.rst`) are the reference for the integrator.
 
 ## Tools needed
