@@ -87,6 +87,12 @@ proc clock_loads {net} {
   return $loads
 }
 
+# the source of the clock at a pin of an instance
+proc pin_source {inst pin_name} {
+  set pin [$inst findITerm $pin_name]
+  return [clock_source [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]]
+}
+
 # names as the RTL gives them, without the escapes of the DEF
 proc plain {name} {
   return [string map {\\ {}} $name]
@@ -104,9 +110,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr flops
-  set clock_pin [$inst findITerm CLK]
-  set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
-  lassign [clock_source $net] kind name
+  lassign [pin_source $inst CLK] kind name
   switch $kind {
     gate {
       incr gated
@@ -132,9 +136,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr macros
-  set clock_pin [$inst findITerm clk]
-  set net [expr {$clock_pin eq "NULL" ? "NULL" : [$clock_pin getNet]}]
-  lassign [clock_source $net] kind name
+  lassign [pin_source $inst clk] kind name
   switch $kind {
     gate {
       dict lappend gated_macros $name [$inst getName]
