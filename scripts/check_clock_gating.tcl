@@ -209,7 +209,7 @@ if {![string is digit -strict $wanted]} {
   puts "CLOCK GATING FAIL: GATED_MACROS is '$wanted', not a count"
   exit 1
 }
-set shared {}
+set overloaded {}
 foreach gate [dict keys $gated_macros] {
   set output NULL
   foreach iterm [[$block findInst $gate] getITerms] {
@@ -219,19 +219,19 @@ foreach gate [dict keys $gated_macros] {
   }
   set loads [expr {$output eq "NULL" ? {} : [clock_loads $output]}]
   if {[llength $loads] != 1} {
-    lappend shared "[plain $gate] drives [llength $loads] loads ([join [lrange [lsort -dictionary $loads] 0 3] {, }])"
+    lappend overloaded "[plain $gate] drives [llength $loads] loads ([join [lrange [lsort -dictionary $loads] 0 3] {, }])"
   }
 }
-foreach line [lsort -dictionary $shared] {
-  puts "shared macro gate: $line"
+foreach line [lsort -dictionary $overloaded] {
+  puts "macro gate with other loads: $line"
 }
-if {$gated_macro_count != $wanted || [llength $shared]} {
+if {$gated_macro_count != $wanted || [llength $overloaded]} {
   set reasons {}
   if {$gated_macro_count != $wanted} {
     lappend reasons "$gated_macro_count of $macros macro clock pins driven by a clock gate, $wanted wanted"
   }
-  if {[llength $shared]} {
-    lappend reasons "[llength $shared] of [dict size $gated_macros] macro gates drive other loads"
+  if {[llength $overloaded]} {
+    lappend reasons "[llength $overloaded] of [dict size $gated_macros] macro gates drive other loads"
   }
   puts "CLOCK GATING FAIL: [join $reasons {, }]"
   exit 1
