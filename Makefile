@@ -740,8 +740,10 @@ test:
 	@$(call ci_step,$(MAKE) -s $(ECO)_sources && signoff run signoff/$(ECO_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(ECO),signoff_$(ECO)_function)
 	@$(call ci_step,$(MAKE) -s $(ECO)_sim,$(ECO)_sim)
 	@$(call ci_step,$(MAKE) -s $(ECO)_synth && signoff run signoff/$(ECO_LEVEL).toml --early $(ECO_NETLIST) -j $(NUM_THREADS) --out $(BUILD)/signoff_early_$(ECO),signoff_$(ECO)_early)
-	@$(call ci_step,$(MAKE) $(REC)_cts && $(MAKE) -s $(REC)_chains CHAIN_STAGES=4_cts,$(REC)_clock_tree)
-	@echo "$$(( 11 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
+	@$(call ci_step,$(MAKE) -s $(SG)_sources && signoff run signoff/$(SG_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(SG),signoff_$(SG)_function)
+	@$(call ci_step,$(MAKE) -s $(SG)_sim && $(MAKE) -s $(SG)_xcheck,$(SG)_sim)
+	@$(call ci_step,$(MAKE) $(SG)_cts && $(MAKE) -s $(REC)_chains CHAIN_STAGES=4_cts && $(MAKE) -s $(SG)_chains CHAIN_STAGES=4_cts,$(SG)_clock_tree)
+	@echo "$$(( 13 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
 clean:
