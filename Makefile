@@ -31,7 +31,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all sram_gating sram_gating_synth sram_gating_sources recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all sram_gating sram_gating_synth sram_gating_sources picture_sram_gating recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -411,6 +411,10 @@ picture: $(PNR)/6_final.gds flow/picture.py
 picture_$(REC): $(REC_PNR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(REC)_layout.png \
 		-rd width=840 -rd height=560 -rd lefs="$(LEF_FILES)" -r flow/picture.py
+
+picture_$(SG): $(SG_PNR)/6_final.gds flow/picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(SG)_layout.png \
+		-rd width=600 -rd height=400 -rd lefs="$(LEF_FILES)" -r flow/picture.py
 
 # the ECO window of release 1.1 (magenta), with the added cells outlined
 ECO_PICTURE_BOX := 102 121 192.78 128.52

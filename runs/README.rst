@@ -162,11 +162,23 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,159
      - 54,529
+   * - `13 <13_sram_gating_trials.rst>`_
+     - c98936b
+     - 1.3 trial layout with the SRAM clock gates, sign-off power and slack, then the level's
+       whole sign-off alone (rebuilt and record not yet possible)
+     - +29.2
+     - 0
+     - +6.2
+     - none
+     - 0
+     - 8,054
+     - 53,410
 
-From run 08 on, a row gives the figures of release 1.1, and from run 11 on of release 1.2, whose
-cells are those of its own synthesis. Its cell count is that of the patched RTL
-synthesized again, the reference for equivalence (from run 10 on with the operator choices of the 1.0
-synthesis), and not of the layout, which keeps the 1.0 netlist with 24 cells added.
+From run 08 on, a row gives the figures of release 1.1, from run 11 on of release 1.2, and from
+run 13 on of release 1.3. Releases 1.2 and 1.3 count the cells of their own synthesis. The cell
+count of 1.1 is that of the patched RTL synthesized again, the reference for equivalence (from run
+10 on with the operator choices of the 1.0 synthesis), and not of the layout, which keeps the 1.0
+netlist with 24 cells added.
 
 Cells are the synthesized netlist's (54,480 is the sign-off command's count of the same netlist, 54,488 the
 synthesis report's). Cell area after synthesis counts standard cells only; after placement it includes
