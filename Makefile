@@ -96,10 +96,15 @@ final: $(PNR)/6_final.gds
 # stamps) must give the digests of the release.
 RELEASE_DIGEST := runs/release_1.0.sha256
 
-$(BUILD)/release_1.0.ok: $(PNR)/6_final.gds $(RELEASE_DIGEST) scripts/layout_digest.py
-	python3 scripts/layout_digest.py $(PNR)/6_final.def $(PNR)/6_final.gds > $(BUILD)/release_1.0.sha256
-	diff $(RELEASE_DIGEST) $(BUILD)/release_1.0.sha256 || { echo "the 1.0 layout differs from release 1.0"; exit 1; }
-	touch $@
+# $(1) release, $(2) layout folder, $(3) committed digests
+define release_digest_rule
+$(BUILD)/release_$(1).ok: $(2)/6_final.gds $(3) scripts/layout_digest.py
+	python3 scripts/layout_digest.py $(2)/6_final.def $(2)/6_final.gds > $(BUILD)/release_$(1).sha256
+	diff $(3) $(BUILD)/release_$(1).sha256 || { echo "the $(1) layout differs from release $(1)"; exit 1; }
+	touch $$@
+endef
+
+$(eval $(call release_digest_rule,1.0,$(PNR),$(RELEASE_DIGEST)))
 
 release_layout: $(BUILD)/release_1.0.ok
 
@@ -121,12 +126,17 @@ RELEASE_PNR := $(PNR)
 
 $(eval $(call stamp_rule,$(ECO_BUILD)/sources.sha256,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f)))
 
-$(ECO_SRC)/patched: $(ECO_BUILD)/sources.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
-	touch $@
+# $(1) copy, $(2) stamp of its sources, $(3) patches in order
+define patched_copy_rule
+$(1)/patched: $(2)
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch in $(3); do patch -p1 -s --no-backup-if-mismatch -d $(1) < $$$$patch || exit 1; done
+	touch $$@
+endef
+
+$(eval $(call patched_copy_rule,$(ECO_SRC),$(ECO_BUILD)/sources.sha256,$(ECO_PATCHES)))
 
 $(ECO_RTL_FILES) $(ECO_BENCH_FILES): $(ECO_SRC)/patched ;
 
@@ -189,10 +199,7 @@ $(ECO): $(ECO_PNR)/6_final.gds $(ECO_NETLIST)
 # and the 1.2 build both require it.
 RELEASE_1_1_DIGEST := runs/release_1.1.sha256
 
-$(BUILD)/release_1.1.ok: $(ECO_PNR)/6_final.gds $(RELEASE_1_1_DIGEST) scripts/layout_digest.py
-	python3 scripts/layout_digest.py $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds > $(BUILD)/release_1.1.sha256
-	diff $(RELEASE_1_1_DIGEST) $(BUILD)/release_1.1.sha256 || { echo "the 1.1 layout differs from release 1.1"; exit 1; }
-	touch $@
+$(eval $(call release_digest_rule,1.1,$(ECO_PNR),$(RELEASE_1_1_DIGEST)))
 
 release_layout: $(BUILD)/release_1.1.ok
 
@@ -293,10 +300,7 @@ $(REC): $(REC_PNR)/6_final.gds $(REC_NETLIST)
 # the 1.2 sign-off and the 1.3 build.
 RELEASE_1_2_DIGEST := runs/release_1.2.sha256
 
-$(BUILD)/release_1.2.ok: $(REC_PNR)/6_final.gds $(RELEASE_1_2_DIGEST) scripts/layout_digest.py
-	python3 scripts/layout_digest.py $(REC_PNR)/6_final.def $(REC_PNR)/6_final.gds > $(BUILD)/release_1.2.sha256
-	diff $(RELEASE_1_2_DIGEST) $(BUILD)/release_1.2.sha256 || { echo "the 1.2 layout differs from release 1.2"; exit 1; }
-	touch $@
+$(eval $(call release_digest_rule,1.2,$(REC_PNR),$(RELEASE_1_2_DIGEST)))
 
 release_layout: $(BUILD)/release_1.2.ok
 
@@ -317,12 +321,7 @@ SG_PNR := $(SG_BUILD)/pnr
 
 $(eval $(call stamp_rule,$(SG_BUILD)/sources.sha256,$(SG_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.f)))
 
-$(SG_SRC)/patched: $(SG_BUILD)/sources.sha256
-	rm -rf $(SG_SRC)
-	mkdir -p $(SG_SRC)
-	cp -r rtl tb $(SG_SRC)/
-	for patch in $(SG_PATCHES); do patch -p1 -s --no-backup-if-mismatch -d $(SG_SRC) < $$patch || exit 1; done
-	touch $@
+$(eval $(call patched_copy_rule,$(SG_SRC),$(SG_BUILD)/sources.sha256,$(SG_PATCHES)))
 
 $(SG_RTL_FILES) $(SG_BENCH_FILES): $(SG_SRC)/patched ;
 
