@@ -352,6 +352,13 @@ $(eval $(call gds_rule,$(SG_PNR)))
 
 $(SG): $(SG_PNR)/6_final.gds $(SG_NETLIST)
 
+# the digests of the 1.3 layout of run 14, the record sign-off of release 1.3
+RELEASE_1_3_DIGEST := runs/release_1.3.sha256
+
+$(eval $(call release_digest_rule,1.3,$(SG_PNR),$(RELEASE_1_3_DIGEST)))
+
+release_layout: $(BUILD)/release_1.3.ok
+
 # release 1.3 bench
 # The locked 1.1 bench runs on the 1.3 copy with the gating check bound into the buffer, which
 # also counts the edges at each macro clock pin. SG_BENCH_RTL can name another RTL folder, such as
@@ -751,4 +758,4 @@ test:
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(BUILD)/release_1.3.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD)

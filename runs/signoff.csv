@@ -74,3 +74,28 @@ srs_toa_recovery,setup_slack_ns,0.028893
 srs_toa_recovery,synth_cells,54529
 srs_toa_recovery,timed_endpoints,33166
 srs_toa_recovery,wire_length_um,315532
+srs_toa_sram_gating,bench_group_cycles,116490
+srs_toa_sram_gating,bench_group_latency,59068
+srs_toa_sram_gating,bench_queued_latency,59054
+srs_toa_sram_gating,bench_stall_directed_long_added_cycles,6319
+srs_toa_sram_gating,bench_stall_directed_long_stalled_cycles,6319
+srs_toa_sram_gating,bench_stall_directed_short_added_cycles,4215
+srs_toa_sram_gating,bench_stall_directed_short_stalled_cycles,4215
+srs_toa_sram_gating,bench_stall_long_added_cycles,56
+srs_toa_sram_gating,bench_stall_long_stalled_cycles,56
+srs_toa_sram_gating,bench_stall_short_added_cycles,218
+srs_toa_sram_gating,bench_stall_short_stalled_cycles,218
+srs_toa_sram_gating,bench_ue_cycles,6550
+srs_toa_sram_gating,cell_area_um2,8053.99
+srs_toa_sram_gating,core_area_um2,23138.5
+srs_toa_sram_gating,die_area_um2,24776.1
+srs_toa_sram_gating,excepted_endpoints,516
+srs_toa_sram_gating,exceptions,10
+srs_toa_sram_gating,hold_slack_ns,0.006234
+srs_toa_sram_gating,max_delays_ns,13
+srs_toa_sram_gating,period_ns,1
+srs_toa_sram_gating,power_mw,35.4144
+srs_toa_sram_gating,setup_slack_ns,0.029152
+srs_toa_sram_gating,synth_cells,53410
+srs_toa_sram_gating,timed_endpoints,33182
+srs_toa_sram_gating,wire_length_um,312376
