@@ -5,7 +5,11 @@ srs_toa design review
 Findings R1 to R11 come from the review of the plan before design work began.
 S1 to S4 come from the second review, which covered resets, the commit
 handshake, the buffer handover and the tag rules. E1 to E5 come from the review
-of release 1.1, the bus error ECO, and E6 from its sign-off. They are listed in their own table below. Each row gives the failing
+of release 1.1, the bus error ECO, and E6 from its sign-off. P1 to P5 come
+from the review of release 1.2, and S1 to S3 of release 1.3 from the review of
+its SRAM clock gating. These are listed in tables of their own below, and the
+rows of release 1.3 are cited with their release to keep them apart from S1 to
+S4 of the second review. Each row gives the failing
 case, the fix that srs_toa specification or srs_toa interface now states, and
 the testbench run, model check or flow run that covers it. The model checks
 are those of ``model/check_model.py``.
@@ -334,3 +338,51 @@ Release 1.2
        final databases of 1.2, and the level has two faults of its own for it.
      - The level's faults ``chain_one_longer`` and ``missing_lockup``,
        run 12
+
+Release 1.3
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A register-sized ICG drives the 25 fF macro clock pin near the view's
+       transition limit of 227 ps at SS (about 177 ps with ICGx2, 290 ps with
+       ICGx1), and its delay enters the lead of the SRAM clock.
+     - Medium
+     - The macro gate is an ICGx4DC in a wrapper of its own,
+       ``sram_clock_gate``, fixed beside the macro's clock pin. The spine is
+       balanced at the macro pins, so the gate's delay is counted, and the
+       clock balance check gives the transition at each macro clock pin.
+     - The sign-off's electrical check and the clock balance check on the
+       1.3 final layout (60.4 to 60.7 ps at SS, and a lead of 47.9 to
+       50.9 ps at FF), runs 13 and 14
+   * - S2
+     - A gate enable tied to 1, or taken from the OR of the half's four bits,
+       clocks a macro in every cycle with its chip enable low. The testbench
+       sees no change, the sign-off sets such a mutant aside, and the power
+       rises by about 2.4 mW a macro, still under the goal.
+     - High
+     - An assertion bound to ``buffer`` requires every macro clock edge to
+       have its chip enable asserted or to fall in a stalled cycle of the
+       working half, in the workload and stall runs of the simulator.
+     - ``make sram_gating_sim`` and the level's fault
+       ``sram_gate_stuck_open``, which fails it while every run of the
+       testbench passes, runs 13 and 14
+   * - S3
+     - The SRAM power of the plan was not split into the fixed figure,
+       leakage and the clock pin, and the expected power was 36 mW where the
+       plan's highest rates give 37.9 mW.
+     - Low
+     - The plan splits the SRAM figure and gives the expected power with its
+       rates. The edges of each macro are counted in the workload run and the
+       expected power is computed from them before layout.
+     - ``scripts/expected_power.py`` on the workload run (0.602 edges per
+       cycle, 35.53 mW expected) and the power breakdown of the trial layout
+       (35.41 mW), run 13

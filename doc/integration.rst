@@ -10,8 +10,8 @@ registers are specified in srs_toa interface and srs_toa specification. The
 outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
 
 Measured figures in this note come from run 07, the release sign-off of
-commit 0e77fb3, which passed with the release bars, except in Release 1.1 and
-Release 1.2.
+commit 0e77fb3, which passed with the release bars, except in Release 1.1,
+Release 1.2 and Release 1.3.
 
 
 Release 1.1
@@ -172,6 +172,106 @@ which the timing models carry in their arcs. The timing reports of the 1.2
 views read setup +18.3 ps (func, SS) and hold +7.0 ps (FF) by the flow's own
 extraction, against +28.9 ps and +6.9 ps at sign-off.
 
+
+Release 1.3
+===========
+
+Release 1.3 is the RTL of 1.1 with a clock gate for each SRAM macro, laid out
+again from synthesis with the flow of 1.2. Each macro is clocked only in the
+cycles in which it is accessed or holds a stalled access, which takes about
+20 mW off the block at the workload. Its function, registers, ID value and
+cycle timing are those of 1.1 and 1.2, and it is a drop-in for both: the
+outline, pins, pin order, supply straps and abstract are those of 1.0, and the
+port budgets, constraints and the set of timing arcs are those of 1.1. The
+views of 1.3 are built into ``build/sram_gating/views/``, and its timing models
+of both modes are committed under ``views/sram_gating/``. The figures of this
+section come from run 14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.3 against 1.1 and 1.2
+   * - Abstract ``srs_toa.lef``
+     - The same file. The sign-off of 1.3 compares its abstract with the
+       committed 1.0 one.
+   * - Timing models, ``func`` mode
+     - Reissued as ``views/sram_gating/srs_toa_SS.lib``, ``_TT.lib`` and
+       ``_FF.lib``, with the arcs of 1.1. The clock tree, the logic and the
+       hold repair are new, so the SoC must time the block with the 1.3
+       models.
+   * - Timing models, ``shift`` mode
+     - New in 1.3: ``views/sram_gating/srs_toa_shift_SS.lib``, ``_TT.lib``
+       and ``_FF.lib``, written from the resolved ``shift`` constraints
+       (10 ns clocks, ``scan_en`` at 1). They carry nearly the figures of the
+       ``func`` models, because the kit's scan flop keeps its data checks
+       with ``scan_en`` at 1, so the shift path adds no arc of its own.
+   * - Netlist, SPEF, GDS, constraints, reports
+     - Reissued by ``make views`` into ``build/sram_gating/views/``. The
+       netlist is a new synthesis, so no cell name of 1.1 or 1.2 carries
+       over, and the SPEF must be read with the 1.3 netlist only.
+   * - Scan chains ``srs_toa_chains.txt``
+     - Reissued with a new order. The chains are stitched by clock leaf as
+       in 1.2, eight of 985 flops, with the 307 ``aclk`` flops at the head
+       of chain 0 behind ``scan_lockup_0``. Test patterns of 1.1 and 1.2 do
+       not apply and must be generated again from the 1.3 netlist and chain
+       file. While scan shifts, every macro sees the shift clock through its
+       gate's test input with its chip enable low, as the ungated macros of
+       1.2 did.
+
+What an integrator of 1.1 or 1.2 must redo for 1.3 is the timing of the block
+with the 1.3 models and SPEF, the chain order and the test patterns, and the
+power budget, which falls to the figure below. What stays is the LEF and its
+pins, the arcs, the port budgets of Port timing, the clocks and resets, the
+power pins and the routing rules over the block.
+
+.. list-table:: Release 1.3 against 1.2, sign-off figures of runs 12 and 14
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Setup slack (func, SS)
+     - +28.9 ps
+     - +29.2 ps
+   * - Hold slack (FF, both modes)
+     - +6.9 ps
+     - +6.2 ps
+   * - Clock latency at the registers (SS)
+     - 241.1 ps
+     - 270.8 ps
+   * - Clock skew (SS)
+     - 19.9 ps
+     - 29.2 ps
+   * - Power at TT on the workload
+     - 55.43 mW
+     - 35.41 mW
+   * - SRAMs (Liberty and 2 mW each)
+     - 38.62 mW
+     - 18.70 mW
+   * - Clock network, registers, logic
+     - 2.83, 5.42, 8.57 mW
+     - 2.82, 5.40, 8.50 mW
+   * - Cell area
+     - 8,159.3 um2
+     - 8,054.0 um2
+   * - Static drop (VDD)
+     - 0.65%
+     - 0.39%
+
+The clock reaches the registers of 1.3 about 30 ps later at SS than in 1.2,
+which the timing models carry in their arcs. The macro clock pins lead the
+registers that launch into them by 47.9 to 50.9 ps at FF, and their transition
+is at most 60.7 ps at SS against the 227 ps of the macro view.
+
+The power that the gating saves is measured against the kit's SRAM view,
+which is typical only and charges 1.345 pJ at every rise and fall of the
+macro clock pin whether or not the chip enable is asserted. A compiled memory
+that gates its own clock with its chip enable would already draw less in 1.2,
+so the gates would save less with it. The SoC's power budget for the block
+should be taken from the power view of the memory that is finally used.
 
 Pins
 ====
@@ -797,7 +897,15 @@ Open items
        draw 38.6 mW of it and the measures of the release act on the rest.
      - The SoC's power budget for the block must take the figure of run 12,
        not the goal. The locked limits of the block set no power bound.
-   * - There is no timing model of the ``shift`` mode, and ``scan_en`` has
-       no arcs in the models.
-     - Shift timing at the SoC rests on the resolved ``shift`` SDC and the
-       flat netlist.
+   * - Releases 1.0 to 1.2 have no timing model of the ``shift`` mode, and
+       ``scan_en`` has no arcs in the models. Release 1.3 adds ``shift``
+       models at each corner, which carry nearly the figures of its ``func``
+       models.
+     - Shift timing of 1.0 to 1.2 at the SoC rests on the resolved ``shift``
+       SDC and the flat netlist.
+   * - The power saving of release 1.3 is measured against the kit's SRAM
+       view, which charges its clock pin at every edge whether or not the
+       chip enable is asserted.
+     - With a compiled memory that gates its own clock, the SoC must take the
+       block's power from that memory's view. Release 1.3 then saves less
+       against 1.2.

@@ -23,16 +23,119 @@ Sign-off
 Run 07, the release sign-off of commit 0e77fb3 with the release bars of the
 sign-off command, ended in **SIGNOFF PASS**. The released layout has the
 digests of ``runs/release_1.0.sha256``, and make compares every rebuilt 1.0
-layout with them before it builds the later releases. Runs 08, 09, 10 and
-12 ended in SIGNOFF PASS for this level again, run 09 with the release bars
-and run 12 from a clean clone.
+layout with them before it builds the later releases. Runs 08, 09, 10, 12
+and 14 ended in SIGNOFF PASS for this level again, run 09 with the release
+bars and runs 12 and 14 from a clean clone.
 
 Figures
 -------
 
-The figures of run 07 against the targets of the release are given in the
-README, section `Targets and results, release 1.0
-<../README.md#targets-and-results-release-10-level-srs_toa>`_.
+Every figure comes from run 07, the release sign-off of commit 0e77fb3 with
+the sign-off command's release bars, which ended in **SIGNOFF PASS**, and from
+the project's own checks of the same run, unless the row says otherwise. Run
+06 (54af36d), the closure run, run 08 (94d8b18), the record run of release
+1.1, run 09 (56e8d7c), the release run of 1.1 from a clean clone, and run 10
+(4cd2809), the record run of the 1.1 reference, gave the same figures from the
+same layout, and runs 09 and 10 again ended in **SIGNOFF PASS** for this
+level, run 09 with the release bars. The RTL is frozen at commit 3b2ac1e and
+the outline at 761fe93. Figures that involve the SRAM rest on its typical-only
+timing and power views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Target
+     - Required
+     - Measured
+     - Status
+   * - Core clock ``clk``, SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV
+     - 1.0 GHz
+     - setup slack +40.0 ps (func, SS)
+     - met
+   * - Hold, 8 ps uncertainty
+     - met at SS and FF
+     - +7.1 ps (FF, both modes), +21.7 ps (SS)
+     - met
+   * - AXI clock ``aclk``, divided and synchronous
+     - 500 MHz
+     - in the slack above; ``aclk`` crossing registers 0.3 ps (SS) and 0.6 ps
+       (FF) after ``clk``, limit 30 ps
+     - met
+   * - Scan shift
+     - 100 MHz
+     - setup slack +4,655 ps (shift, SS)
+     - met
+   * - Modes
+     - func and shift, full scan in 8 chains, clock gating
+     - 8 chains of 985 flops, shift simulation passes; 97.8% of 7,888 flops
+       clock gated
+     - met
+   * - Port budgets
+     - 450 ps ``smp_``, 400 ps ``res_``, 1.0 ns ``s_axi_`` and ``irq``
+     - sign-off ``sdc``, ``slack`` and ``clocks`` checks pass; port skew 11
+       ps
+     - met
+   * - Outline
+     - 3:2 from 56% at the start, 2 um SRAM halos
+     - die 192.78 x 128.52 um (24,776 um2, the die-area goal), core 186.30 x
+       124.20 um, 55.4% at the start (floorplan of 761fe93), 60.8% routed
+     - met, frozen
+   * - Routing layers
+     - signal M1 to M7, M8 and M9 power only
+     - no wire on M8 or M9
+     - met
+   * - Static IR drop, 2 mW per SRAM
+     - at most 3% per rail
+     - 0.65% (4.5 mV) on VDD, 0.61% on VSS, at 55.55 mW (TT, workload)
+     - met
+   * - Vt mix
+     - SLVT at most 28% of cells
+     - 5.2%
+     - met
+   * - Loop turnaround
+     - at most 32 cycles
+     - an RTL assertion holds every pass of every testbench run to 32 cycles
+       (24 at ``LANES`` = 8 in RTL simulation at the freeze, 3b2ac1e)
+     - met
+   * - Throughput per UE, M = 816
+     - 6,560 cycles
+     - ``ue_cycles`` 6,550
+     - met
+   * - Group time
+     - well inside the 0.5 ms slot (500,000 cycles)
+     - exact group latency 59,068 cycles from the last sample, 59,054 queued;
+       ``group_cycles`` 116,490 with the next occasion queued
+     - met
+   * - Stall
+     - each stalled cycle adds exactly one, results bit-exact
+     - every stalled cycle added one in every run, 56 (M = 816) and 218 (M =
+       22) at 10% random with seed 1, 6,319 and 4,215 directed; seeds 2 and 3
+       give 85 and 34, 172 and 292 (commit 8478e5c)
+     - met
+   * - Results
+     - bit-exact against the model
+     - all twelve testbench runs pass; gate-level runs pass on both netlists
+     - met
+   * - Size
+     - about 50,000 cells plus eight SRAMs
+     - 54,480 cells at ``LANES`` = 8, the nearest of 6 to 10 that meets
+       throughput
+     - met
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 99.9% and 99.8%; 30 of 30 and 20 of 20
+     - met
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 violations, LVS passes
+     - met
+
+.. figure:: layout.png
+   :alt: The routed 1.0 block, signal layers M2 to M5
+
+   The routed 1.0 block, drawn by ``make picture`` from the 1.0 layout of run
+   07 rebuilt with its release digests.
 
 Closed
 ------
@@ -95,7 +198,8 @@ release run from a clean clone) gave the same layout and figures, and in run
 09 the release bars made the same open item **SIGNOFF FAIL**. **Release 1.1 is
 therefore not signed off.** The 1.1 layout has the run 09 digests of
 ``runs/release_1.1.sha256``, and make compares the rebuilt 1.1 layout with
-them before the 1.1 sign-off and the 1.2 build.
+them before the 1.1 sign-off and the 1.2 build. Runs 12 and 14 ran the
+equivalence item again, and it left the same 36 registers undecided.
 
 Figures
 -------
@@ -242,7 +346,9 @@ Run 12, the record run of commit d95b17e on a clean clone, ended in
 which stands open in ``signoff/pending``. **Release 1.2 is therefore not
 signed off**, and no release run followed. Run 11 records the trial layouts
 that led to it. The 1.2 layout has the run 12 digests of
-``runs/release_1.2.sha256``.
+``runs/release_1.2.sha256``, which make compares with the rebuilt 1.2 layout
+before the 1.2 sign-off and the 1.3 build. Run 14 rebuilt the same layout and
+gave the same verdict and figures.
 
 Figures
 -------
@@ -389,16 +495,93 @@ Release 1.3
 
 Release 1.3 is the level ``srs_toa_sram_gating``, built in
 ``build/sram_gating/``. It is the 1.1 RTL with a clock gate for each SRAM
-macro, laid out again with the 1.2 flow. The macro clocks were the only
-ungated clocks of the block, and the SRAMs drew 38.62 of the 55.43 mW of
-release 1.2 in run 12.
+macro, laid out again with the 1.2 flow as a drop-in for 1.1 and 1.2. The
+macro clocks were the only ungated clocks of the block, and the SRAMs drew
+38.62 of the 55.43 mW of release 1.2 in run 12, 21.5 mW of it at the macro
+clock pins, which the kit's view charges at every edge.
 
-Each SRAM wrapper has a gate of its own (``sram_clock_gate``), enabled by the
-macro's bit of the registered enable of its half of the buffer, with its test
-input on ``scan_en`` like the other gates. The chip enable, its stall term and
-the read capture are unchanged. The change is a patch in ``eco/sram_gating/``,
-applied after the 1.1 patches to a copy of the sources, and the build starts
-only once the 1.2 layout has given its release digests.
+Each SRAM wrapper has a gate of its own (``sram_clock_gate``, an ICGx4DC),
+enabled by the macro's bit of the registered enable of its half of the buffer,
+with its test input on ``scan_en`` like the other gates. The chip enable, its
+stall term and the read capture are unchanged. The change is a patch in
+``eco/sram_gating/``, applied after the 1.1 patches to a copy of the sources,
+and the build starts only once the 1.2 layout has given the digests of run 12
+(``runs/release_1.2.sha256``). The function, clock and targets are given in
+srs_toa specification, section Release 1.3.
 
-Release 1.3 is in progress. It has no run, commit or figures yet, and nothing
-of it is closed.
+Sign-off
+--------
+
+Run 14, the record run of commit e560433 on a clean clone, ended in
+**SIGNOFF PASS** for this level, with every check passed and nothing pending.
+Run 13 records the trial layout and the expected power. The
+1.3 layout of run 14 has the same DEF as that of run 13.
+
+Figures
+-------
+
+The figures of run 14 against the targets of the release are given in the
+README, section `Targets and results, release 1.3
+<../README.md#targets-and-results-release-13-level-srs_toa_sram_gating>`_.
+
+.. list-table:: Release 1.3 against 1.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.2 (run 12)
+     - 1.3 (run 14)
+   * - Power at TT on the workload
+     - 55.433 mW
+     - 35.414 mW
+   * - SRAMs, registers, clock network, logic
+     - 38.62, 5.42, 2.83, 8.56 mW
+     - 18.70, 5.40, 2.82, 8.50 mW
+   * - SRAM lead over the launch registers (FF)
+     - 43.6 to 46.0 ps
+     - 47.9 to 50.9 ps
+   * - Hold buffers in all, at scan inputs, at SRAM inputs
+     - 1,426, 17, 0
+     - 1,358, 25, 0
+   * - Setup and hold slack
+     - +28.9 and +6.9 ps
+     - +29.2 and +6.2 ps
+   * - Cell area
+     - 8,159.3 um2
+     - 8,054.0 um2
+
+Closed
+------
+
+Closed in release 1.3, with the figures of runs 13 and 14:
+
+- Each macro is clocked only in the cycles of its accesses and of a stalled
+  access. The workload clocks the macros at 0.602 edges per cycle in all, and
+  the power fell from 55.43 to 35.41 mW, against 35.53 mW expected from the
+  edge counts before layout.
+- A gating check bound to ``buffer`` requires a chip enable or a stall at
+  every macro clock edge in the workload and stall runs, and the level's
+  fault with one gate enable tied to 1 shows that it catches a gate that opens
+  too often, which the testbench cannot see.
+- The gates are ICGx4DC cells beside the macro clock pins, and the transition
+  at the pins is at most 60.7 ps at SS against the view's 227 ps. The spine,
+  balanced at the macro pins with the gate's delay, leads the launch registers
+  by 47.9 to 50.9 ps at FF.
+- The rebuilt 1.2 layout is compared with the run 12 digests before the 1.2
+  sign-off and the 1.3 build. A clean clone of 5d0bbd5 passed that check in
+  7 min 2 s, and with one digest character changed it failed with ``the 1.2
+  layout differs from release 1.2``.
+- The hand-off views add timing models of the ``shift`` mode at each corner.
+
+Open
+----
+
+Open in release 1.3:
+
+- The saving is measured against the kit's typical-only SRAM view, which
+  charges its clock pin at every edge. A compiled memory that gates its own
+  clock with its chip enable would save less.
+- The shift models carry nearly the figures of the func models, because the
+  kit's scan flop keeps its data checks with ``scan_en`` at 1.
+- The open items of release 1.0 that concern the SRAM views, DRC, LVS, the
+  antenna rules and equivalence with ``scan_en`` at 0 still stand.

@@ -173,6 +173,17 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,054
      - 53,410
+   * - `14 <14_release_1_3_record.rst>`_
+     - e560433
+     - whole sign-off of the four levels from a clean clone (``--record``), 1.0 SIGNOFF PASS, 1.1
+       SIGNOFF OPEN (equivalence), 1.2 SIGNOFF OPEN (power goal), 1.3 SIGNOFF PASS
+     - +29.2
+     - 0
+     - +6.2
+     - none
+     - 0
+     - 8,054
+     - 53,410
 
 From run 08 on, a row gives the figures of release 1.1, from run 11 on of release 1.2, and from
 run 13 on of release 1.3. Releases 1.2 and 1.3 count the cells of their own synthesis. The cell
