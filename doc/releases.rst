@@ -514,7 +514,9 @@ Sign-off
 
 Run 14, the record run of commit e560433 on a clean clone, ended in
 **SIGNOFF PASS** for this level, with every check passed and nothing pending.
-Run 13 records the trial layout and the expected power. The
+Run 15, the release run of commit 591bb62 on a clean clone with the release
+bars of the sign-off command, ended in **SIGNOFF PASS** for it again, and its
+record check found the figures of run 14. Run 13 records the trial layout and the expected power. The
 1.3 layout of run 14 has the same DEF as that of run 13.
 
 Figures

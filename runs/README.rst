@@ -184,6 +184,17 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,054
      - 53,410
+   * - `15 <15_release_1_3.rst>`_
+     - 591bb62
+     - release sign-off of the four levels from a clean clone (``--release``), 1.0 and 1.3
+       SIGNOFF PASS, 1.1 and 1.2 SIGNOFF FAIL on their open items
+     - +29.2
+     - 0
+     - +6.2
+     - none
+     - 0
+     - 8,054
+     - 53,410
 
 From run 08 on, a row gives the figures of release 1.1, from run 11 on of release 1.2, and from
 run 13 on of release 1.3. Releases 1.2 and 1.3 count the cells of their own synthesis. The cell

@@ -26,7 +26,7 @@ described in [doc/releases.rst](doc/releases.rst).
 | 1.0 | `srs_toa` | the block as specified | SIGNOFF PASS | 07 | 0e77fb3 |
 | 1.1 | `srs_toa_bus_error` | SLVERR for an address without a register, as a functional ECO on the routed 1.0 layout | SIGNOFF OPEN (equivalence) | 10 | 4cd2809 |
 | 1.2 | `srs_toa_recovery` | the 1.1 RTL laid out again from synthesis, to recover area and power | SIGNOFF OPEN (power goal) | 12 | d95b17e |
-| 1.3 | `srs_toa_sram_gating` | the 1.1 RTL with a clock gate for each SRAM macro, laid out again with the 1.2 flow | SIGNOFF PASS | 14 | e560433 |
+| 1.3 | `srs_toa_sram_gating` | the 1.1 RTL with a clock gate for each SRAM macro, laid out again with the 1.2 flow | SIGNOFF PASS | 14, 15 | e560433, 591bb62 |
 
 Release 1.0 meets every target. Its open items, none of them a miss of a target, are the SRAM's
 typical-only views and empty layout, the partial DRC and LVS and the kit's lack of antenna rules, the
