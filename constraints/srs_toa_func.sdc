@@ -1,12 +1,17 @@
 # core clock
-create_clock -name clk -period 1000 [get_ports clk]
+# clk_period (ps) is the one figure of this file that a speed grade sets, in a file that then
+# sources this one. Every figure below that follows from a period is derived from it.
+if {![info exists clk_period]} {
+  set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # axi clock
 # aclk is divided from clk outside the block, so both start at 0 and are timed together. Its edges may sit
 # up to 40 ps either side of the clk edge at the pins, which is modelled as source latency with no credit.
-create_clock -name aclk -period 2000 [get_ports aclk]
+create_clock -name aclk -period [expr {2 * $clk_period}] [get_ports aclk]
 set_clock_latency -source -early -40 [get_clocks aclk]
 set_clock_latency -source -late 40 [get_clocks aclk]
 set_clock_uncertainty -setup 30 [get_clocks aclk]
@@ -53,7 +58,9 @@ set_output_delay {*}$axi_edge -max 1000 [get_ports -filter "direction == output"
 set_output_delay {*}$axi_edge -min 0 [get_ports -filter "direction == output" {s_axi_* irq}]
 
 # scan chains, south
-# The chain ends are ordinary functional flops in this mode, so they get half a core period each way.
+# The chain ends are ordinary functional flops in this mode. They get 500 ps each way, the least that
+# the sign-off configuration allows for a port without a budget of the limits: half the period at
+# 1.0 GHz, and 55% of it at 1.1 GHz. It does not follow the period.
 set_input_delay {*}$core_edge -max 500 [get_ports scan_in*]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max 500 [get_ports scan_out*]
@@ -66,14 +73,14 @@ set ::sta_preset_clear_arcs_enabled 1
 # rst_n is asynchronous and released through its synchronizer. Its assertion has to reach the smp_ready
 # and res_valid gates within one clk cycle, so no transfer completes at the next edge. The testbench
 # fails any ready or valid output of the core domain that is high while rst_n is low.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # An asynchronous pin has no hold or removal relation to a clock, and reset_sync takes its release
 # through two flops.
 set_false_path -hold -from [get_ports rst_n]
 
 # aresetn is the same for the AXI domain, bounded by one aclk cycle to the ready and valid gates of the
 # slave. The testbench fails any AXI ready or valid output or irq that is high while aresetn is low.
-set_max_delay 2000 -ignore_clock_latency -from [get_ports aresetn]
+set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports aresetn]
 # An asynchronous pin has no hold or removal relation to a clock, and reset_sync takes its release
 # through two flops.
 set_false_path -hold -from [get_ports aresetn]
