@@ -352,7 +352,8 @@ $(eval $(call gds_rule,$(SG_PNR)))
 
 $(SG): $(SG_PNR)/6_final.gds $(SG_NETLIST)
 
-# the digests of the 1.3 layout of run 14, the record sign-off of release 1.3
+# The 1.3 layout must give the digests of run 14, the record sign-off of release 1.3, before
+# the 1.3 sign-off and the 1.4 build.
 RELEASE_1_3_DIGEST := runs/release_1.3.sha256
 
 $(eval $(call release_digest_rule,1.3,$(SG_PNR),$(RELEASE_1_3_DIGEST)))
@@ -679,7 +680,7 @@ $(SG)_equiv: $(SG_PNR)/6_final.v $(SG_RTL_FILES)
 signoff_$(SG): private CHECKS_FAILED := $(SG_BUILD)/own_checks.failed
 signoff_$(SG): private PNR := $(SG_PNR)
 signoff_$(SG): private NETLIST := $(SG_NETLIST)
-signoff_$(SG): $(SG_NETLIST) $(SG_PNR)/6_final.gds $(SG_BUILD)/scan/files.f $(SG_VIEW_FILES)
+signoff_$(SG): $(SG_NETLIST) $(SG_PNR)/6_final.gds $(SG_BUILD)/scan/files.f $(SG_VIEW_FILES) $(BUILD)/release_1.3.ok
 	rm -f $(CHECKS_FAILED) $(SG_BUILD)/scan/chains.txt
 	signoff run signoff/$(SG_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(SG_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(SG_BUILD)/scan/chains.log),$(SG)_scan_chains)
