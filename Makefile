@@ -31,11 +31,11 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all sram_gating sram_gating_synth sram_gating_sources picture_sram_gating recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all speed_grade speed_grade_synth picture_speed_grade sram_gating sram_gating_synth sram_gating_sources picture_sram_gating recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
-all: final bus_error recovery views
+all: final bus_error recovery sram_gating speed_grade views
 
 # A result is rebuilt when the sha256 of its inputs changes, not their dates. Each rule below writes
 # the sums to a stamp file and touches it only when they differ.
@@ -261,17 +261,19 @@ $(REC)_synth: $(REC_NETLIST)
 # A stage's settings are written to a file that its stamp covers, so a change of setting
 # redoes the stage.
 # $(1) script, $(2) stage, $(3) input, $(4) settings, $(5) further scripts, $(6) layout folder,
-# $(7) netlist, $(8) target prefix
+# $(7) netlist, $(8) target prefix, $(9) functional constraints of the level if not $(SDC), which
+# source $(SDC)
 define level_stage_rule
 $(6)/$(2).settings: FORCE
 	@mkdir -p $$(@D)
 	@echo '$(4)' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
-$(eval $(call stamp_rule,$(6)/$(2).sha256,$(3) $(6)/$(2).settings $(SDC) flow/common.tcl flow/$(1).tcl $(5) tools/tools.mk))
+$(eval $(call stamp_rule,$(6)/$(2).sha256,$(3) $(6)/$(2).settings $(SDC) $(9) flow/common.tcl flow/$(1).tcl $(5) tools/tools.mk))
 
 $(6)/$(2).odb: private PNR := $(6)
 $(6)/$(2).odb: private NETLIST := $(7)
+$(6)/$(2).odb: private SDC := $(or $(9),$(SDC))
 $(6)/$(2).odb: $(6)/$(2).sha256
 	$(4) $$(call place_and_route,flow/$(1).tcl,$(6)/$(2).log)
 
@@ -372,7 +374,7 @@ SG_FULL_BENCH := $(SG_BUILD)/bench
 .PHONY: $(SG)_sim $(SG)_bench $(SG)_xcheck
 
 # The count lines follow the bench's verdict, so the verdict is read from the last other line.
-# $(1) log folder, $(2) pattern of the plusargs to run
+# $(1) log folder, $(2) pattern of the plusargs to run, $(3) plusargs added to every run
 define sg_bench_runs
 	@mkdir -p $(1)
 	printf '%s\n' $(SG_RTL_FILES:$(SG_SRC)/rtl/%=$(SG_BENCH_RTL)/%) $(SIM_MODELS) $(SG_CHECK) $(SG_BENCH_FILES) > $(1)/files.f
@@ -383,7 +385,7 @@ define sg_bench_runs
 		name=$$(echo $$plusargs | tr -d + | tr ' ' ,); \
 		log=$(1)/$$name.log; \
 		start=$$(date +%s); \
-		$(call simulate,$(1)/files.f,$(BENCH_TOP),$(SEED),$$plusargs,$$log) \
+		$(call simulate,$(1)/files.f,$(BENCH_TOP),$(SEED),$$plusargs $(3),$$log) \
 			&& grep -v '^gated edges ' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
 			&& grep -q '^gated edges total: ' $$log \
 			&& echo "pass $$plusargs in $$(( $$(date +%s) - start )) s" \
@@ -408,6 +410,55 @@ $(SG)_xcheck: $(SG_SRC)/patched
 	$(call simulate,$(SG_BUILD)/xcheck.f,srs_toa_xcheck_tb,$(SEED),$(XCHECK_FLAGS),$(SG_BUILD)/xcheck.log) \
 		&& tail -n 1 $(SG_BUILD)/xcheck.log | grep -qx 'XCHECK PASS' \
 		&& echo "pass $(SG)_xcheck" || { echo "FAIL $(SG)_xcheck, see $(SG_BUILD)/xcheck.log"; exit 1; }
+
+# release 1.4, the 1.1 GHz speed grade
+# The 1.3 sources, synthesized as for 1.0 under the 1.1 GHz functional constraints and laid out
+# again with the 1.3 flow under the settings below, whose defaults repeat 1.3. The build starts
+# only once the 1.3 layout has given its release digests.
+SPG := speed_grade
+SPG_LEVEL := $(TOP)_$(SPG)
+SPG_BUILD := $(BUILD)/$(SPG)
+SPG_SDC := constraints/$(TOP)_$(SPG)_func.sdc
+SPG_SYNTH := $(SPG_BUILD)/synth
+SPG_NETLIST := $(SPG_SYNTH)/$(TOP).v
+SPG_PNR := $(SPG_BUILD)/pnr
+
+$(eval $(call stamp_rule,$(SPG_SYNTH)/inputs.sha256,eco/$(SPG)/design.json $(SG_RTL_FILES) $(SPG_SDC) $(SDC) tools/synth.tcl tools/tools.mk))
+
+$(SPG_NETLIST): private RTL_FILES := $(SG_RTL_FILES)
+$(SPG_NETLIST): private SDC := $(SPG_SDC)
+$(SPG_NETLIST): $(SPG_SYNTH)/inputs.sha256
+	$(call synthesize,$(SPG_SYNTH),)
+
+$(SPG)_synth: $(SPG_NETLIST)
+
+spg_stage_rule = $(call level_stage_rule,$(1),$(2),$(3),$(4),$(5),$(SPG_PNR),$(SPG_NETLIST),$(SPG),$(SPG_SDC))
+
+# CI lays out the 1.4 netlist without the older layouts, so it sets SPG_AFTER empty
+SPG_AFTER ?= $(BUILD)/release_1.3.ok
+
+$(eval $(call spg_stage_rule,floorplan,1_floorplan,$(SPG_NETLIST) $(SPG_AFTER),,))
+$(eval $(call spg_stage_rule,pdn,2_pdn,$(SPG_PNR)/1_floorplan.odb,,))
+$(eval $(call spg_stage_rule,place,3_place,$(SPG_PNR)/2_pdn.odb,$(REC_SCAN) $(SG_GATES),))
+$(eval $(call spg_stage_rule,cts,4_cts,$(SPG_PNR)/3_place.odb,$(REC_SCAN) $(REC_HOLD) SRAM_SPINE_STEP=100 SIZE_WEAK_DRIVERS=50 $(SG_GATES),flow/scan_leaf.tcl flow/size_drivers.tcl))
+$(eval $(call spg_stage_rule,route,5_route,$(SPG_PNR)/4_cts.odb,$(REC_HOLD),))
+$(eval $(call spg_stage_rule,eco,5_eco,$(SPG_PNR)/5_route.odb,$(REC_HOLD),))
+$(eval $(call spg_stage_rule,eco,5_recover,$(SPG_PNR)/5_eco.odb,$(REC_HOLD) ECO_INPUT=5_eco ECO_OUTPUT=5_recover ECO_RECOVER=1,flow/recover.tcl))
+$(eval $(call spg_stage_rule,final,6_final,$(SPG_PNR)/5_recover.odb,FINAL_INPUT=5_recover,))
+
+$(eval $(call gds_rule,$(SPG_PNR)))
+
+$(SPG): $(SPG_PNR)/6_final.gds $(SPG_NETLIST)
+
+# release 1.4 bench
+# The 1.3 bench runs with the gating check, at the clk period of the 1.4 design file.
+SPG_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("eco/$(SPG)/design.json"))["clocks"][0]["period_ns"])')
+SPG_SIM := $(SPG_BUILD)/sim
+
+.PHONY: $(SPG)_sim
+
+$(SPG)_sim: $(SG_SRC)/patched $(SG_CHECK)
+	$(call sg_bench_runs,$(SPG_SIM),^\+test=(workload|stall),+period_ns=$(SPG_PERIOD_NS))
 
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
@@ -456,15 +507,16 @@ $(1)/$(TOP)_$(2)_%.lib: $(1)/$(TOP)_$(2)_%.sdc flow/views.tcl
 	VIEWS=$(1) VIEW_MODE=$(2) VIEW_CORNER=$$* $$(call place_and_route,flow/views.tcl,$(1)/logs/$(2)_$$*_lib.log)
 endef
 
-# $(1) views folder, $(2) layout folder, $(3) further modes with timing models (optional)
+# $(1) views folder, $(2) layout folder, $(3) further modes with timing models (optional),
+# $(4) functional constraints if not those of 1.0 (optional)
 define views_rules
 $(1)/%: private PNR := $(2)
 
-$(1)/$(TOP)_%.sdc: $(2)/6_final.odb $(VIEW_MODES:%=constraints/$(TOP)_%.sdc) flow/common.tcl \
+$(1)/$(TOP)_%.sdc: $(2)/6_final.odb $(VIEW_MODES:%=constraints/$(TOP)_%.sdc) $(4) flow/common.tcl \
 		flow/views_common.tcl flow/views_sdc.tcl
 	@mkdir -p $(1)/logs
 	VIEWS=$(1) VIEW_MODE=$$(call view_mode,$$*) VIEW_CORNER=$$(call view_corner,$$*) \
-		VIEW_SDC=constraints/$(TOP)_$$(call view_mode,$$*).sdc \
+		VIEW_SDC=$$(if $$(and $(4),$$(filter func,$$(call view_mode,$$*))),$(4),constraints/$(TOP)_$$(call view_mode,$$*).sdc) \
 		$$(call place_and_route,flow/views_sdc.tcl,$(1)/logs/$$*_sdc.log)
 
 $(1)/$(TOP)_%.lib: $(1)/$(TOP)_func_%.sdc flow/views.tcl
@@ -542,8 +594,20 @@ views/$(SG)/%: $(SG_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The 1.4 views are timed at 1.1 GHz, and its six models have committed copies under
+# views/$(SPG)/.
+SPG_VIEWS := $(SPG_BUILD)/views
+SPG_VIEW_FILES := $(call view_files,$(SPG_VIEWS),shift)
+SPG_COMMITTED_VIEWS := $(call view_models,views/$(SPG),shift)
+
+$(eval $(call views_rules,$(SPG_VIEWS),$(SPG_PNR),shift,$(SPG_SDC)))
+
+views/$(SPG)/%: $(SPG_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
 views: $(VIEW_FILES) $(COMMITTED_VIEWS) $(ECO_VIEW_FILES) $(ECO_COMMITTED_VIEWS) $(REC_VIEW_FILES) $(REC_COMMITTED_VIEWS) \
-	$(SG_VIEW_FILES) $(SG_COMMITTED_VIEWS)
+	$(SG_VIEW_FILES) $(SG_COMMITTED_VIEWS) $(SPG_VIEW_FILES) $(SPG_COMMITTED_VIEWS)
 
 # sign-off
 # The command judges the layout, and the project's own checks cover the rest. Every check runs, and
@@ -573,9 +637,9 @@ own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && ec
 
 # The four levels are judged in order of release, and the target fails at the end if any had a
 # miss.
-signoff: signoff_$(TOP) signoff_$(ECO) signoff_$(REC) signoff_$(SG)
+signoff: signoff_$(TOP) signoff_$(ECO) signoff_$(REC) signoff_$(SG) signoff_$(SPG)
 	@test ! -e $(BUILD)/own_checks.failed -a ! -e $(ECO_BUILD)/own_checks.failed -a ! -e $(REC_BUILD)/own_checks.failed \
-		-a ! -e $(SG_BUILD)/own_checks.failed
+		-a ! -e $(SG_BUILD)/own_checks.failed -a ! -e $(SPG_BUILD)/own_checks.failed
 
 signoff_$(TOP): private CHECKS_FAILED := $(BUILD)/own_checks.failed
 signoff_$(TOP): $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES) $(BUILD)/release_1.0.ok
@@ -633,11 +697,12 @@ FAULT_STAGE ?= 4_cts
 CHAIN_STAGES ?= 4_cts 6_final
 
 # $(1) target prefix, $(2) build folder, $(3) layout folder, $(4) netlist, $(5) settings of the
-# chain check
+# chain check, $(6) functional constraints if not $(SDC)
 define layout_checks
 .PHONY: $(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%)
 $(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private PNR := $(3)
 $(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private NETLIST := $(4)
+$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private SDC := $(or $(6),$(SDC))
 
 $(1)_chains:
 	@for stage in $$(CHAIN_STAGES); do \
@@ -694,6 +759,41 @@ signoff_$(SG): $(SG_NETLIST) $(SG_PNR)/6_final.gds $(SG_BUILD)/scan/files.f $(SG
 	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_hold_buffers,$(SG)_hold_buffers)
 	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_equiv,$(SG)_equiv)
 
+# The 1.4 level's project checks are those of 1.3 on the 1.4 layout, timed at 1.1 GHz where a
+# check reads the constraints. Its outline is the frozen one of 460 rows too.
+$(eval $(call layout_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),FROZEN_ROWS=460,$(SPG_SDC)))
+
+$(SPG_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(SPG_PNR)/6_final.odb $(SG_SRC)/patched
+	@mkdir -p $(@D)
+	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
+		$(SPG_PNR)/6_final.v $(SG_SRC)/tb/scan_shift_tb.sv > $@
+
+$(SPG_PNR)/6_final.v: $(SPG_PNR)/6_final.odb
+
+.PHONY: $(SPG)_equiv signoff_$(SPG)
+$(SPG)_equiv: private RTL_FILES := $(SG_RTL_FILES)
+$(SPG)_equiv: private SYNTH := $(SPG_SYNTH)
+$(SPG)_equiv: $(SPG_PNR)/6_final.v $(SG_RTL_FILES)
+	$(call equivalence,$(SPG_BUILD)/equiv,$<)
+
+signoff_$(SPG): private CHECKS_FAILED := $(SPG_BUILD)/own_checks.failed
+signoff_$(SPG): private PNR := $(SPG_PNR)
+signoff_$(SPG): private NETLIST := $(SPG_NETLIST)
+signoff_$(SPG): private SDC := $(SPG_SDC)
+signoff_$(SPG): $(SPG_NETLIST) $(SPG_PNR)/6_final.gds $(SPG_BUILD)/scan/files.f $(SPG_VIEW_FILES) $(BUILD)/release_1.3.ok
+	rm -f $(CHECKS_FAILED) $(SPG_BUILD)/scan/chains.txt
+	signoff run signoff/$(SPG_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(SPG_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(SPG_BUILD)/scan/chains.log),$(SPG)_scan_chains)
+	@$(call own_check,$(call simulate_gates,$(SPG_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(SPG_BUILD)/scan/chains.txt,$(SPG_BUILD)/scan/shift.log),$(SPG)_scan_shift)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_xcheck > /dev/null,$(SPG)_xcheck)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_sim > /dev/null,$(SPG)_sim)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(SPG_BUILD)/vt_share.log),$(SPG)_vt_share)
+	@$(call own_check,GATED_MACROS=8 DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(SPG_BUILD)/clock_gating.log),$(SPG)_clock_gating)
+	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(SPG_BUILD)/clock_balance.log),$(SPG)_clock_balance)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_chains,$(SPG)_chains)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_hold_buffers,$(SPG)_hold_buffers)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_equiv,$(SPG)_equiv)
+
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
 $(BUILD)/sim/files.f: design.json $(RTL_FILES) $(BENCH_FILES) $(SIM_MODELS)
@@ -739,24 +839,45 @@ $(PNR)/3_place.def: $(PNR)/3_place.odb
 # Every step runs, and the last line counts them.
 ci_step = { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
 
+# the placed 1.4 netlist against the RTL, and its constraints and taps
+$(SPG_PNR)/3_place.v $(SPG_PNR)/3_place.def: $(SPG_PNR)/3_place.odb
+
+.PHONY: $(SPG)_placed_equiv $(SPG)_early
+$(SPG)_placed_equiv: private RTL_FILES := $(SG_RTL_FILES)
+$(SPG)_placed_equiv: private SYNTH := $(SPG_SYNTH)
+$(SPG)_placed_equiv: $(SPG_PNR)/3_place.v $(SG_RTL_FILES)
+	$(call equivalence,$(SPG_BUILD)/equiv_placed,$<)
+
+$(SPG)_early: $(SPG_PNR)/3_place.def
+	signoff run signoff/$(SPG_LEVEL).toml --early $< -j $(NUM_THREADS) --out $(SPG_BUILD)/signoff_early
+
+# continuous integration
+# The function checks of every level, and the newest level's flow through the clock tree with its
+# early sign-off, floorplan and chain checks and the proof of its placed netlist. The layouts of
+# the older levels and their digests are left to make signoff. Every step runs, and the last line
+# counts them.
+ci_step = { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
+ci_function = signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(1)
+CI_STEPS := 13
+
 test:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci && touch $(BUILD)/ci/failed
 	@$(call ci_step,python3 model/check_model.py,model)
 	@$(call ci_step,$(MAKE) sram_model,sram_model)
 	@$(call ci_step,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(NUM_THREADS) --out $(BUILD)/signoff_ci,signoff_function)
-	@$(call ci_step,$(MAKE) place,flow_to_placement)
-	@$(call ci_step,$(MAKE) equiv,equivalence)
-	@$(call ci_step,$(MAKE) early,signoff_early)
-	@$(call ci_step,CHECK_STAGE=3_place $(call place_and_route,scripts/check_floorplan.tcl,$(PNR)/check_floorplan.log),floorplan)
-	@$(call ci_step,$(MAKE) -s $(ECO)_sources && signoff run signoff/$(ECO_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(ECO),signoff_$(ECO)_function)
+	@$(call ci_step,$(MAKE) -s $(ECO)_sources && $(call ci_function,$(ECO_LEVEL)),signoff_$(ECO)_function)
 	@$(call ci_step,$(MAKE) -s $(ECO)_sim,$(ECO)_sim)
-	@$(call ci_step,$(MAKE) -s $(ECO)_synth && signoff run signoff/$(ECO_LEVEL).toml --early $(ECO_NETLIST) -j $(NUM_THREADS) --out $(BUILD)/signoff_early_$(ECO),signoff_$(ECO)_early)
-	@$(call ci_step,$(MAKE) -s $(SG)_sources && signoff run signoff/$(SG_LEVEL).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(SG),signoff_$(SG)_function)
+	@$(call ci_step,$(MAKE) -s $(SG)_sources && $(call ci_function,$(SG_LEVEL)),signoff_$(SG)_function)
 	@$(call ci_step,$(MAKE) -s $(SG)_sim && $(MAKE) -s $(SG)_xcheck,$(SG)_sim)
-	@$(call ci_step,$(MAKE) $(SG)_cts && $(MAKE) -s $(REC)_chains CHAIN_STAGES=4_cts && $(MAKE) -s $(SG)_chains CHAIN_STAGES=4_cts,$(SG)_clock_tree)
-	@echo "$$(( 13 - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
+	@$(call ci_step,$(call ci_function,$(SPG_LEVEL)),signoff_$(SPG)_function)
+	@$(call ci_step,$(MAKE) -s $(SPG)_sim,$(SPG)_sim)
+	@$(call ci_step,$(MAKE) $(SPG)_cts SPG_AFTER=,$(SPG)_clock_tree)
+	@$(call ci_step,$(MAKE) $(SPG)_placed_equiv SPG_AFTER=,$(SPG)_equivalence)
+	@$(call ci_step,$(MAKE) $(SPG)_early SPG_AFTER=,signoff_$(SPG)_early)
+	@$(call ci_step,$(MAKE) -s $(SPG)_chains CHAIN_STAGES=4_cts,$(SPG)_floorplan)
+	@echo "$$(( $(CI_STEPS) - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(BUILD)/release_1.3.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(BUILD)/release_1.3.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD) $(SPG_BUILD)
