@@ -443,7 +443,7 @@ $(eval $(call spg_stage_rule,place,3_place,$(SPG_PNR)/2_pdn.odb,$(REC_SCAN) $(SG
 $(eval $(call spg_stage_rule,cts,4_cts,$(SPG_PNR)/3_place.odb,$(REC_SCAN) $(REC_HOLD) SRAM_SPINE_STEP=100 SIZE_WEAK_DRIVERS=50 $(SG_GATES),flow/scan_leaf.tcl flow/size_drivers.tcl))
 $(eval $(call spg_stage_rule,route,5_route,$(SPG_PNR)/4_cts.odb,$(REC_HOLD),))
 $(eval $(call spg_stage_rule,eco,5_eco,$(SPG_PNR)/5_route.odb,$(REC_HOLD),))
-$(eval $(call spg_stage_rule,eco,5_recover,$(SPG_PNR)/5_eco.odb,$(REC_HOLD) ECO_INPUT=5_eco ECO_OUTPUT=5_recover ECO_RECOVER=1,flow/recover.tcl))
+$(eval $(call spg_stage_rule,eco,5_recover,$(SPG_PNR)/5_eco.odb,$(REC_HOLD) ECO_INPUT=5_eco ECO_OUTPUT=5_recover ECO_RECOVER=1 RECOVER_LOADS=1,flow/recover.tcl))
 $(eval $(call spg_stage_rule,final,6_final,$(SPG_PNR)/5_recover.odb,FINAL_INPUT=5_recover,))
 
 $(eval $(call gds_rule,$(SPG_PNR)))

@@ -23,6 +23,21 @@ proc barred_master {name} {
   return 0
 }
 
+# RECOVER_LOADS=1 takes no smaller drive whose inputs load their driver more than the cell's own,
+# since the x1 XOR2 and XNOR2 load theirs about 1.6 times as much as the x2, and takes back the
+# changed cells that load a net of a short path as well as those on it.
+set recover_loads [expr {[info exists ::env(RECOVER_LOADS)] && $::env(RECOVER_LOADS)}]
+
+proc input_load {master} {
+  set load 0.0
+  foreach pin [get_lib_pins -quiet */[$master getName]/*] {
+    if {[get_property $pin direction] eq "input"} {
+      set load [expr {max($load, [get_property $pin capacitance])}]
+    }
+  }
+  return $load
+}
+
 proc smaller_master {sizes master} {
   set parts [size_family [$master getName]]
   if {![llength $parts] || ![dict exists $sizes [lrange $parts 0 1]]} {
@@ -32,6 +47,9 @@ proc smaller_master {sizes master} {
   set best ""
   foreach entry [dict get $sizes [lrange $parts 0 1]] {
     lassign $entry other_drive other
+    if {$::recover_loads && [input_load $other] > [input_load $master]} {
+      continue
+    }
     if {$other_drive < $drive && ($best eq "" || $other_drive > [lindex $best 0])} {
       set best [list $other_drive $other]
     }
@@ -76,9 +94,18 @@ proc cells_on_short_paths {check margin changed} {
     foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 100000 \
         -endpoint_path_count 1 -slack_max $margin] {
       foreach point [get_property $path points] {
-        set name [[sta::sta_to_db_inst [get_property [get_property $point pin] instance]] getName]
+        set pin [get_property $point pin]
+        set name [[sta::sta_to_db_inst [get_property $pin instance]] getName]
         if {[dict exists $changed $name]} {
           dict set found $name 1
+        }
+        if {$::recover_loads && [get_property $pin direction] eq "output"} {
+          foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+            set name [[sta::sta_to_db_inst [get_property $load instance]] getName]
+            if {[dict exists $changed $name]} {
+              dict set found $name 1
+            }
+          }
         }
       }
     }
