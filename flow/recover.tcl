@@ -95,6 +95,9 @@ proc cells_on_short_paths {check margin changed} {
         -endpoint_path_count 1 -slack_max $margin] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
         set name [[sta::sta_to_db_inst [get_property $pin instance]] getName]
         if {[dict exists $changed $name]} {
           dict set found $name 1
