@@ -191,7 +191,6 @@ foreach entry $ranked {
   }
 
   set ends_of_path {}
-  set start_object ""
   set end_pin ""
   foreach side {startpoint endpoint} {
     set pin [get_property $path $side]
@@ -201,38 +200,16 @@ foreach entry $ranked {
     }
     set cell [get_cells -of_objects $pin]
     lappend ends_of_path 0 [get_full_name $cell] [get_property $cell ref_name]
-    if {$side eq "startpoint"} {
-      set start_object $cell
-    } else {
+    if {$side eq "endpoint"} {
       set end_pin [get_property $pin lib_pin_name]
     }
   }
   lassign $ends_of_path start_port start_cell start_master end_port end_cell end_master
   set class [path_class {*}$ends_of_path $end_pin]
 
-  # The points begin at the launching pin, so the launch arc of a register or macro is taken
-  # from the arrival at its clock pin, within one period of the launching clock.
+  # the points begin at the launching pin, so the launch arc itself is not among the steps
   set largest 0.0
   set largest_kind none
-  if {!$start_port} {
-    set clock_pin ""
-    foreach pin [get_pins -of_objects $start_object] {
-      if {[get_property $pin is_register_clock]} {
-        set clock_pin $pin
-        break
-      }
-    }
-    if {$clock_pin eq ""} {
-      fail "startpoint $start_cell ($start_master) has no clock pin"
-    }
-    set period [get_property [get_property $path startpoint_clock] period]
-    set largest [expr {fmod([get_property [lindex $points 0] arrival] \
-      - [get_property $clock_pin arrival_max_rise], $period)}]
-    if {$largest < 0} {
-      set largest [expr {$largest + $period}]
-    }
-    set largest_kind cell
-  }
 
   set depth {}
   set previous_cell ""
