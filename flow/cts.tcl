@@ -301,6 +301,37 @@ while 1 {
   lassign [driver_location $tap] x y
   $spine setLocation $x $y
 }
+# SRAM_LEAD_DELAY=1 delays both register trees at their roots, behind the spine's tap, where even
+# a tap at the clock port leaves the macros short of their lead. That happens when aclk and clk
+# need no balancing delay, which gave the lead in release 1.3. One buffer on each root a round
+# keeps the two trees balanced.
+if {[info exists ::env(SRAM_LEAD_DELAY)] && $::env(SRAM_LEAD_DELAY)} {
+  set spine_input [$spine findITerm A]
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set references [lmap macro [macro_instances] {mean [lmap inst [register_neighbours $macro backward] {fast_arrival $inst}]}]
+    set lead [expr {[mean $references] - [mean [lmap macro [macro_instances] {fast_arrival $macro clk}]]}]
+    puts [format "macro clock lead %.1f ps, aim %.1f ps" $lead $sram_clock_lead]
+    if {$lead >= $sram_clock_lead} {
+      break
+    }
+    foreach clock {clk aclk} {
+      set net [[$block findBTerm $clock] getNet]
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $spine_input} {
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      lassign [driver_location $net] x y
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -buffer_name ${clock}_lead_$round -net_name ${clock}_lead_$round \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+  }
+  estimate_parasitics -placement
+}
+
 foreach macro [macro_instances] reference $references {
   puts [format "%s: fast arrival %.1f ps, %.1f ps before its launch registers" [$macro getName] \
     [fast_arrival $macro clk] [expr {$reference - [fast_arrival $macro clk]}]]

@@ -256,6 +256,7 @@ proc mean {values} {
 
 set balance {}
 set transitions {}
+set leads {}
 foreach {corner label} $corners {
   puts "\n$corner corner ($label), insertion delay in ps"
 
@@ -329,6 +330,7 @@ foreach {corner label} $corners {
     if {$transition ne ""} {
       dict set transitions $label $macro $transition
     }
+    dict set leads $label $macro [lindex $means 1]
     puts [format "%-48s %7.1f %+8.1f %+8.1f %8s %8s %8s" $macro $arrival {*}$means \
       [expr {$read eq "none" ? $read : [format %.1f $read]}] [expr {$input eq "none" ? $input : [format %.1f $input]}] \
       [expr {$transition eq "" ? "none" : [format %.1f $transition]}]]
@@ -360,6 +362,27 @@ if {[dict exists $transitions SS]} {
   lappend problems "no sram clock pin transition at SS"
 }
 
+# sram lead at FF
+# SRAM_LEAD_MIN bounds the lead of every macro clock pin over the flops that launch into its
+# inputs, since hold at those inputs binds at the fast corner.
+set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) : ""}]
+set lead_failures {}
+if {![dict exists $leads FF]} {
+  lappend problems "no sram lead at FF"
+} else {
+  set least [tcl::mathfunc::min {*}[dict values [dict get $leads FF]]]
+  set most [tcl::mathfunc::max {*}[dict values [dict get $leads FF]]]
+  puts [format "sram lead at FF: %.1f to %.1f ps%s" $least $most \
+    [expr {$lead_min eq "" ? ", not bounded" : [format ", least allowed %.1f ps" $lead_min]}]]
+  if {$lead_min ne ""} {
+    dict for {macro lead} [dict get $leads FF] {
+      if {$lead < $lead_min} {
+        lappend lead_failures [format "%s leads by %.1f ps" $macro $lead]
+      }
+    }
+  }
+}
+
 # verdict
 set summary [join [lmap {label difference} $balance {format "%+.1f ps at %s" $difference $label}] ", "]
 if {[llength $problems]} {
@@ -367,6 +390,10 @@ if {[llength $problems]} {
     puts "not measured: $problem"
   }
   puts "CLOCK BALANCE FAIL: [llength [lsort -unique $problems]] measurements missing"
+  exit 1
+}
+if {[llength $lead_failures]} {
+  puts "CLOCK BALANCE FAIL: sram lead under [format %.1f $lead_min] ps at FF: [join $lead_failures {, }]"
   exit 1
 }
 set worst [tcl::mathfunc::max {*}[lmap difference [dict values $balance] {expr {abs($difference)}}]]
