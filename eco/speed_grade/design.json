@@ -23,13 +23,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.908,
+      "target_ns": 0.908
     },
     {
       "port": "aclk",
-      "period_ns": 1.818,
-      "target_ns": 1.818
+      "period_ns": 1.816,
+      "target_ns": 1.816
     }
   ],
   "reset": {
