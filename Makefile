@@ -842,21 +842,23 @@ $(PNR)/3_place.def: $(PNR)/3_place.odb
 # Every step runs, and the last line counts them.
 ci_step = { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
 
-# the placed 1.4 netlist against the RTL, and its constraints and taps
-$(SPG_PNR)/3_place.v $(SPG_PNR)/3_place.def: $(SPG_PNR)/3_place.odb
+# the 1.4 netlist against the RTL once the clock-tree stage has stitched the chains, and the
+# constraints and taps of the placed layout
+$(SPG_PNR)/4_cts.v: $(SPG_PNR)/4_cts.odb
+$(SPG_PNR)/3_place.def: $(SPG_PNR)/3_place.odb
 
-.PHONY: $(SPG)_placed_equiv $(SPG)_early
-$(SPG)_placed_equiv: private RTL_FILES := $(SG_RTL_FILES)
-$(SPG)_placed_equiv: private SYNTH := $(SPG_SYNTH)
-$(SPG)_placed_equiv: $(SPG_PNR)/3_place.v $(SG_RTL_FILES)
-	$(call equivalence,$(SPG_BUILD)/equiv_placed,$<)
+.PHONY: $(SPG)_cts_equiv $(SPG)_early
+$(SPG)_cts_equiv: private RTL_FILES := $(SG_RTL_FILES)
+$(SPG)_cts_equiv: private SYNTH := $(SPG_SYNTH)
+$(SPG)_cts_equiv: $(SPG_PNR)/4_cts.v $(SG_RTL_FILES)
+	$(call equivalence,$(SPG_BUILD)/equiv_cts,$<)
 
 $(SPG)_early: $(SPG_PNR)/3_place.def
 	signoff run signoff/$(SPG_LEVEL).toml --early $< -j $(NUM_THREADS) --out $(SPG_BUILD)/signoff_early
 
 # continuous integration
 # The function checks of every level, and the newest level's flow through the clock tree with its
-# early sign-off, floorplan and chain checks and the proof of its placed netlist. The layouts of
+# early sign-off, floorplan and chain checks and the proof of its clock-tree netlist. The layouts of
 # the older levels and their digests are left to make signoff. Every step runs, and the last line
 # counts them.
 ci_step = { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
@@ -875,7 +877,7 @@ test:
 	@$(call ci_step,$(call ci_function,$(SPG_LEVEL)),signoff_$(SPG)_function)
 	@$(call ci_step,$(MAKE) -s $(SPG)_sim,$(SPG)_sim)
 	@$(call ci_step,$(MAKE) $(SPG)_cts SPG_AFTER=,$(SPG)_clock_tree)
-	@$(call ci_step,$(MAKE) $(SPG)_placed_equiv SPG_AFTER=,$(SPG)_equivalence)
+	@$(call ci_step,$(MAKE) $(SPG)_cts_equiv SPG_AFTER=,$(SPG)_equivalence)
 	@$(call ci_step,$(MAKE) $(SPG)_early SPG_AFTER=,signoff_$(SPG)_early)
 	@$(call ci_step,$(MAKE) -s $(SPG)_chains CHAIN_STAGES=4_cts,$(SPG)_floorplan)
 	@echo "$$(( $(CI_STEPS) - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
