@@ -474,6 +474,10 @@ picture_$(SG): $(SG_PNR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(SG)_layout.png \
 		-rd width=600 -rd height=400 -rd lefs="$(LEF_FILES)" -r flow/picture.py
 
+picture_$(SPG): $(SPG_PNR)/6_final.gds flow/picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(SPG)_layout.png \
+		-rd width=600 -rd height=400 -rd lefs="$(LEF_FILES)" -r flow/picture.py
+
 # the ECO window of release 1.1 (magenta), with the added cells outlined
 ECO_PICTURE_BOX := 102 121 192.78 128.52
 ECO_WINDOW = $(shell sed -n 's/^window \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) um.*/\1 \2 \3 \4/p' $(ECO_PNR)/reports/5_eco_summary.rpt 2>/dev/null)
