@@ -736,70 +736,49 @@ $(eval $(call layout_checks,$(REC),$(REC_BUILD),$(REC_PNR),$(REC_NETLIST)))
 # holds the core to the 460 rows of that outline rather than to the start utilization.
 $(eval $(call layout_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),FROZEN_ROWS=460))
 
-$(SG_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(SG_PNR)/6_final.odb $(SG_SRC)/patched
-	@mkdir -p $(@D)
+# the project checks of a level with gated macros on the 1.3 sources, after the sign-off command
+# $(1) target prefix, $(2) build folder, $(3) layout folder, $(4) netlist, $(5) synthesis folder,
+# $(6) view files, $(7) functional constraints, $(8) settings of the clock balance check
+define gated_level_checks
+$(2)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(3)/6_final.odb $(SG_SRC)/patched
+	@mkdir -p $$(@D)
 	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
-		$(SG_PNR)/6_final.v $(SG_SRC)/tb/scan_shift_tb.sv > $@
+		$(3)/6_final.v $(SG_SRC)/tb/scan_shift_tb.sv > $$@
 
-$(SG_PNR)/6_final.v: $(SG_PNR)/6_final.odb
+$(3)/6_final.v: $(3)/6_final.odb
 
-.PHONY: $(SG)_equiv signoff_$(SG)
-$(SG)_equiv: private RTL_FILES := $(SG_RTL_FILES)
-$(SG)_equiv: private SYNTH := $(SG_SYNTH)
-$(SG)_equiv: $(SG_PNR)/6_final.v $(SG_RTL_FILES)
-	$(call equivalence,$(SG_BUILD)/equiv,$<)
+.PHONY: $(1)_equiv signoff_$(1)
+$(1)_equiv: private RTL_FILES := $(SG_RTL_FILES)
+$(1)_equiv: private SYNTH := $(5)
+$(1)_equiv: $(3)/6_final.v $(SG_RTL_FILES)
+	$$(call equivalence,$(2)/equiv,$$<)
 
-signoff_$(SG): private CHECKS_FAILED := $(SG_BUILD)/own_checks.failed
-signoff_$(SG): private PNR := $(SG_PNR)
-signoff_$(SG): private NETLIST := $(SG_NETLIST)
-signoff_$(SG): $(SG_NETLIST) $(SG_PNR)/6_final.gds $(SG_BUILD)/scan/files.f $(SG_VIEW_FILES) $(BUILD)/release_1.3.ok
-	rm -f $(CHECKS_FAILED) $(SG_BUILD)/scan/chains.txt
-	signoff run signoff/$(SG_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
-	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(SG_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(SG_BUILD)/scan/chains.log),$(SG)_scan_chains)
-	@$(call own_check,$(call simulate_gates,$(SG_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(SG_BUILD)/scan/chains.txt,$(SG_BUILD)/scan/shift.log),$(SG)_scan_shift)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_xcheck > /dev/null,$(SG)_xcheck)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_sim > /dev/null,$(SG)_sim)
-	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(SG_BUILD)/vt_share.log),$(SG)_vt_share)
-	@$(call own_check,GATED_MACROS=8 DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(SG_BUILD)/clock_gating.log),$(SG)_clock_gating)
-	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(SG_BUILD)/clock_balance.log),$(SG)_clock_balance)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_chains,$(SG)_chains)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_hold_buffers,$(SG)_hold_buffers)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_equiv,$(SG)_equiv)
+signoff_$(1): private CHECKS_FAILED := $(2)/own_checks.failed
+signoff_$(1): private PNR := $(3)
+signoff_$(1): private NETLIST := $(4)
+signoff_$(1): private SDC := $(7)
+signoff_$(1): $(4) $(3)/6_final.gds $(2)/scan/files.f $(6) $(BUILD)/release_1.3.ok
+	rm -f $$(CHECKS_FAILED) $(2)/scan/chains.txt
+	signoff run signoff/$(TOP)_$(1).toml -j $$(NUM_THREADS) $$(SIGNOFF_FLAGS) || touch $$(CHECKS_FAILED)
+	@$$(call own_check,DESIGN_FILE=$$(PNR)/6_final.def CHAIN_FILE=$(2)/scan/chains.txt $$(call place_and_route,scripts/scan_chains.tcl,$(2)/scan/chains.log),$(1)_scan_chains)
+	@$$(call own_check,$$(call simulate_gates,$(2)/scan/files.f,scan_shift_tb,$$(SEED),+chains=$(2)/scan/chains.txt,$(2)/scan/shift.log),$(1)_scan_shift)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SG)_xcheck > /dev/null,$(1)_xcheck)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_sim > /dev/null,$(1)_sim)
+	@$$(call own_check,DESIGN_FILE=$$(PNR)/6_final.def $$(call place_and_route,scripts/check_vt_share.tcl,$(2)/vt_share.log),$(1)_vt_share)
+	@$$(call own_check,GATED_MACROS=8 DESIGN_FILE=$$(PNR)/6_final.def $$(call place_and_route,scripts/check_clock_gating.tcl,$(2)/clock_gating.log),$(1)_clock_gating)
+	@$$(call own_check,$(8)DESIGN_FILE=$$(PNR)/6_final.def $$(call place_and_route,scripts/check_clocks.tcl,$(2)/clock_balance.log),$(1)_clock_balance)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_chains,$(1)_chains)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_hold_buffers,$(1)_hold_buffers)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_equiv,$(1)_equiv)
+endef
+
+$(eval $(call gated_level_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),$(SG_SYNTH),$(SG_VIEW_FILES),$(SDC),))
 
 # The 1.4 level's project checks are those of 1.3 on the 1.4 layout, timed at 1.1 GHz where a
-# check reads the constraints. Its outline is the frozen one of 460 rows too.
+# check reads the constraints, with the SRAM lead bounded. Its outline is the frozen one of 460
+# rows too.
 $(eval $(call layout_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),FROZEN_ROWS=460,$(SPG_SDC)))
-
-$(SPG_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(SPG_PNR)/6_final.odb $(SG_SRC)/patched
-	@mkdir -p $(@D)
-	printf '%s\n' $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
-		$(SPG_PNR)/6_final.v $(SG_SRC)/tb/scan_shift_tb.sv > $@
-
-$(SPG_PNR)/6_final.v: $(SPG_PNR)/6_final.odb
-
-.PHONY: $(SPG)_equiv signoff_$(SPG)
-$(SPG)_equiv: private RTL_FILES := $(SG_RTL_FILES)
-$(SPG)_equiv: private SYNTH := $(SPG_SYNTH)
-$(SPG)_equiv: $(SPG_PNR)/6_final.v $(SG_RTL_FILES)
-	$(call equivalence,$(SPG_BUILD)/equiv,$<)
-
-signoff_$(SPG): private CHECKS_FAILED := $(SPG_BUILD)/own_checks.failed
-signoff_$(SPG): private PNR := $(SPG_PNR)
-signoff_$(SPG): private NETLIST := $(SPG_NETLIST)
-signoff_$(SPG): private SDC := $(SPG_SDC)
-signoff_$(SPG): $(SPG_NETLIST) $(SPG_PNR)/6_final.gds $(SPG_BUILD)/scan/files.f $(SPG_VIEW_FILES) $(BUILD)/release_1.3.ok
-	rm -f $(CHECKS_FAILED) $(SPG_BUILD)/scan/chains.txt
-	signoff run signoff/$(SPG_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
-	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(SPG_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(SPG_BUILD)/scan/chains.log),$(SPG)_scan_chains)
-	@$(call own_check,$(call simulate_gates,$(SPG_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(SPG_BUILD)/scan/chains.txt,$(SPG_BUILD)/scan/shift.log),$(SPG)_scan_shift)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SG)_xcheck > /dev/null,$(SPG)_xcheck)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_sim > /dev/null,$(SPG)_sim)
-	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(SPG_BUILD)/vt_share.log),$(SPG)_vt_share)
-	@$(call own_check,GATED_MACROS=8 DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(SPG_BUILD)/clock_gating.log),$(SPG)_clock_gating)
-	@$(call own_check,SRAM_LEAD_MIN=35 DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(SPG_BUILD)/clock_balance.log),$(SPG)_clock_balance)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_chains,$(SPG)_chains)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_hold_buffers,$(SPG)_hold_buffers)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(SPG)_equiv,$(SPG)_equiv)
+$(eval $(call gated_level_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),$(SPG_SYNTH),$(SPG_VIEW_FILES),$(SPG_SDC),SRAM_LEAD_MIN=35 ))
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
