@@ -450,6 +450,13 @@ $(eval $(call gds_rule,$(SPG_PNR)))
 
 $(SPG): $(SPG_PNR)/6_final.gds $(SPG_NETLIST)
 
+# the digests of the 1.4 layout of run 17, the record sign-off of release 1.4
+RELEASE_1_4_DIGEST := runs/release_1.4.sha256
+
+$(eval $(call release_digest_rule,1.4,$(SPG_PNR),$(RELEASE_1_4_DIGEST)))
+
+release_layout: $(BUILD)/release_1.4.ok
+
 # release 1.4 bench
 # The 1.3 bench runs with the gating check, at the clk period of the 1.4 design file.
 SPG_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("eco/$(SPG)/design.json"))["clocks"][0]["period_ns"])')
@@ -868,4 +875,4 @@ test:
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(BUILD)/release_1.3.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD) $(SPG_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(BUILD)/release_1.3.* $(BUILD)/release_1.4.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD) $(SPG_BUILD)

@@ -74,6 +74,31 @@ srs_toa_recovery,setup_slack_ns,0.028893
 srs_toa_recovery,synth_cells,54529
 srs_toa_recovery,timed_endpoints,33166
 srs_toa_recovery,wire_length_um,315532
+srs_toa_speed_grade,bench_group_cycles,116490
+srs_toa_speed_grade,bench_group_latency,59068
+srs_toa_speed_grade,bench_queued_latency,59054
+srs_toa_speed_grade,bench_stall_directed_long_added_cycles,6319
+srs_toa_speed_grade,bench_stall_directed_long_stalled_cycles,6319
+srs_toa_speed_grade,bench_stall_directed_short_added_cycles,4215
+srs_toa_speed_grade,bench_stall_directed_short_stalled_cycles,4215
+srs_toa_speed_grade,bench_stall_long_added_cycles,56
+srs_toa_speed_grade,bench_stall_long_stalled_cycles,56
+srs_toa_speed_grade,bench_stall_short_added_cycles,218
+srs_toa_speed_grade,bench_stall_short_stalled_cycles,218
+srs_toa_speed_grade,bench_ue_cycles,6550
+srs_toa_speed_grade,cell_area_um2,8174.31
+srs_toa_speed_grade,core_area_um2,23138.5
+srs_toa_speed_grade,die_area_um2,24776.1
+srs_toa_speed_grade,excepted_endpoints,516
+srs_toa_speed_grade,exceptions,10
+srs_toa_speed_grade,hold_slack_ns,0.007834
+srs_toa_speed_grade,max_delays_ns,12.724
+srs_toa_speed_grade,period_ns,0.908
+srs_toa_speed_grade,power_mw,37.2843
+srs_toa_speed_grade,setup_slack_ns,0.031189
+srs_toa_speed_grade,synth_cells,54391
+srs_toa_speed_grade,timed_endpoints,33182
+srs_toa_speed_grade,wire_length_um,313055
 srs_toa_sram_gating,bench_group_cycles,116490
 srs_toa_sram_gating,bench_group_latency,59068
 srs_toa_sram_gating,bench_queued_latency,59054
