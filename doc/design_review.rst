@@ -386,3 +386,67 @@ Release 1.3
      - ``scripts/expected_power.py`` on the workload run (0.602 edges per
        cycle, 35.53 mW expected) and the power breakdown of the trial layout
        (35.41 mW), run 13
+
+
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A level that borrows the 1.3 design file runs the testbench and the
+       power workload at 1.0 ns while the constraints say 1.1 GHz, so the
+       power check fails, or else reports a 1.0 GHz figure against the
+       42 mW goal, and the constraint check holds only the 1.0 ns target.
+       Changing that file breaks 1.3 in the same way.
+     - High
+     - The level has a design file of its own, ``eco/speed_grade/design.json``,
+       with the 1.3 sources, ``clk`` at 0.908 ns and ``aclk`` at 1.816 ns.
+       The 1.3 design file is unchanged.
+     - The level's ``design``, ``bench`` and ``power`` checks, which run at
+       0.908 ns and report ``period_ns`` 0.908 and ``period_aclk_ns`` 1.816,
+       and the goals on both periods, runs 16 and 17
+   * - G2
+     - A patch that moves part of the logic of a lane or ``u_cancel`` register
+       across it keeps every port cycle, so it passes the locked testbench and
+       both equivalence checks of the sign-off, which compare the 1.4 netlist
+       with the patched RTL, while register values differ from 1.3.
+     - Medium
+     - Release 1.4 makes no RTL change: the layout met every target with the
+       1.3 RTL, so no patch follows the gating patch and the level's sources
+       are the 1.3 copy. A patch would need a proof of the patched RTL
+       against the 1.3 RTL with registers matched by name, with a fault that
+       moves one register.
+     - Not applicable while the sources are the 1.3 copy. The level's
+       ``equiv`` check and ``make speed_grade_equiv`` prove the 1.4 netlist
+       against the 1.3 RTL, run 17
+   * - G3
+     - ``set_max_delay 1000`` from ``rst_n`` keeps the port gating within one
+       ``clk`` cycle only at 1.0 GHz, and the 2,000 ps bound on ``aresetn``
+       is longer than an ``aclk`` cycle at 1.1 GHz. The plan also put the loss
+       of an AXI port path at 91 ps, where it is twice that.
+     - Medium
+     - Both reset bounds follow the period variable of the functional
+       constraints (908 and 1,816 ps), the scan ports keep their 500 ps with
+       a comment that says it does not follow the period, and the plan
+       derives what is left inside the block for each port class (706 ps
+       for an ``aclk`` port path).
+     - The level's ``sdc``, ``constrained`` and ``slack`` checks with the
+       1.1 GHz bounds, and the 1.4 views' constraints, runs 16 and 17
+   * - G4
+     - The chain faults of 1.3 are built by the 1.3 targets and caught by the
+       1.3 chain check, which reads the 1.3 databases. The 1.4 chains are
+       stitched again after a new clock tree and the sign-off traces no
+       chain, so a 1.4 chain one flop longer would pass.
+     - Medium
+     - The level's own chain faults build ``speed_grade_fault_*``, which
+       damage the 1.4 clock-tree and final databases, and are caught by
+       ``make speed_grade_chains``.
+     - The level's ``faults`` check, runs 16 and 17
