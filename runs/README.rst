@@ -195,9 +195,42 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,054
      - 53,410
+   * - `16 <16_speed_grade_trials.rst>`_
+     - c16b5f3
+     - 1.4 trial 16a at 909 ps with the 1.3 flow, recovery and flow extraction (6_final)
+     - -6.2
+     - n/a
+     - +7.8
+     - none
+     - n/a
+     - 8,319
+     - 54,705
+   * - `16 <16_speed_grade_trials.rst>`_
+     - 14a9f52
+     - 1.4 trial 16d at 908 ps with the load rules of the recovery and the lead delay, sign-off
+       slack and power; 16e whole sign-off of the level alone, failed only ``record``
+     - +31.2
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 8,174
+     - 54,391
+   * - `17 <17_release_1_4_record.rst>`_
+     - ef608c8
+     - whole sign-off of the five levels from a clean clone (``--record``), 1.0 SIGNOFF PASS, 1.1
+       SIGNOFF OPEN (equivalence), 1.2 SIGNOFF OPEN (power goal), 1.3 and 1.4 SIGNOFF PASS
+     - +31.2
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 8,174
+     - 54,391
 
 From run 08 on, a row gives the figures of release 1.1, from run 11 on of release 1.2, and from
-run 13 on of release 1.3. Releases 1.2 and 1.3 count the cells of their own synthesis. The cell
+run 13 on of release 1.3, and from run 16 on of release 1.4. Releases 1.2 to 1.4 count the cells
+of their own synthesis. The cell
 count of 1.1 is that of the patched RTL synthesized again, the reference for equivalence (from run
 10 on with the operator choices of the 1.0 synthesis), and not of the layout, which keeps the 1.0
 netlist with 24 cells added.
