@@ -11,7 +11,7 @@ outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
 
 Measured figures in this note come from run 07, the release sign-off of
 commit 0e77fb3, which passed with the release bars, except in Release 1.1,
-Release 1.2 and Release 1.3.
+Release 1.2, Release 1.3 and Release 1.4.
 
 
 Release 1.1
@@ -272,6 +272,85 @@ macro clock pin whether or not the chip enable is asserted. A compiled memory
 that gates its own clock with its chip enable would already draw less in 1.2,
 so the gates would save less with it. The SoC's power budget for the block
 should be taken from the power view of the memory that is finally used.
+
+
+Release 1.4
+===========
+
+Release 1.4 is a speed grade of release 1.3: the same RTL, synthesized and
+laid out again with ``clk`` at 908 ps (1,101 MHz) and ``aclk`` at 1,816 ps
+(550 MHz), still divided by two from ``clk`` outside the block. Its function,
+registers, ID value and cycle counts are those of 1.3, so an occasion takes
+10% less time. It is a drop-in for 1.3: the outline, pins, pin order, supply
+straps and abstract are those of 1.0, and the set of timing arcs and the port
+budgets are those of 1.3. The period is 1 ps under 1.1 GHz because the
+testbench toggles its clocks at a precision of 1 ps. The views of 1.4 are
+built into ``build/speed_grade/views/``, and its timing models of both modes
+are committed under ``views/speed_grade/``. The figures of this section come
+from trial 16e and run 17.
+
+What an integrator of 1.3 must redo for 1.4:
+
+- Run ``aclk`` at 550 MHz, the half of ``clk`` at 1.1 GHz, with the same
+  source window of +-40 ps against ``clk``.
+- Time the block with the 1.4 models, netlist and SPEF. The clock tree, the
+  logic and the hold repair are new, and the clock reaches the registers
+  about 15 ps later at SS than in 1.3.
+- Meet the port budgets of Port timing at the 1.4 periods. The budgets keep
+  their absolute values (450 ps ``smp_``, 400 ps ``res_``, 1.0 ns
+  ``s_axi_`` and ``irq``), so the SoC keeps the same share and the block
+  keeps 92 ps less of each ``clk`` path and 184 ps less of each ``aclk``
+  path inside. Both resets must still reach the block within the bounds of
+  Resets, which are now one cycle of 908 and 1,816 ps.
+- Take the power at 1.1 GHz into the budget: 37.28 mW at TT on the workload,
+  against 35.41 mW for 1.3 at 1.0 GHz.
+- Generate the test patterns again from the 1.4 netlist and chain file, whose
+  order is new.
+
+What stays is the LEF and its pins, the arcs, the power pins, the routing
+rules over the block, the register map and the cycle behaviour.
+
+.. list-table:: Release 1.4 against 1.3, sign-off figures of run 14 and trial 16e
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.3 (1.0 GHz)
+     - 1.4 (908 ps)
+   * - Setup slack (func, SS)
+     - +29.2 ps
+     - +31.2 ps
+   * - Hold slack (FF, both modes)
+     - +6.2 ps
+     - +7.8 ps
+   * - Clock latency at the registers (SS)
+     - 270.8 ps
+     - 285.4 ps
+   * - Power at TT on the workload
+     - 35.41 mW
+     - 37.28 mW
+   * - SRAMs (Liberty and 2 mW each)
+     - 18.70 mW
+     - 18.87 mW
+   * - Clock network, registers, logic
+     - 2.82, 5.40, 8.50 mW
+     - 2.81, 6.16, 9.44 mW
+   * - Cell area
+     - 8,054.0 um2
+     - 8,174.3 um2
+   * - Static drop (VDD)
+     - 0.39%
+     - 0.44%
+
+The SRAM figures of 1.4 rest on the kit's typical-only view, used at SS and
+FF with the derate of Clocks, and on the fixed 2 mW a macro of the limits,
+which the limits set for one access a cycle. A compiled memory must be checked
+for its own cycle time at 908 ps, its read and setup times against the block's
+macro paths (by the layout's own extraction the read path keeps 131 ps and the macro inputs 339 ps of setup
+at SS with the kit's view), and its power at 1.1 GHz, which will be higher
+than that of the fixed figure. The macro clock pins lead their launch
+registers by 59.5 to 61.1 ps at FF and their transition is at most 60.6 ps at
+SS.
 
 Pins
 ====

@@ -4,10 +4,10 @@ srs_toa releases
 
 ``srs_toa`` is released as one flat ASAP7 block, and each release is signed
 off as a level of its own by the sign-off command. A release is signed off
-only when its level ends in SIGNOFF PASS. The levels of releases 1.1 and 1.2
+only when its level ends in SIGNOFF PASS. The levels of releases 1.1 to 1.4
 include the locked limits of 1.0, so every target of release 1.0 applies to
-them as well. Releases 1.1 and 1.2 keep the outline, pins, pin order and
-abstract of 1.0.
+them as well, and they keep the outline, pins, pin order and abstract of
+1.0.
 
 
 Release 1.0
@@ -522,9 +522,101 @@ record check found the figures of run 14. Run 13 records the trial layout and th
 Figures
 -------
 
-The figures of run 14 against the targets of the release are given in the
-README, section `Targets and results, release 1.3
-<../README.md#targets-and-results-release-13-level-srs_toa_sram_gating>`_.
+Every figure comes from run 14, the record sign-off of the four levels from a
+clean clone of commit e560433, which ended in **SIGNOFF PASS** for this level,
+and from the project's own checks of the same run, unless the row says
+otherwise. Figures that involve the SRAM rest on its typical-only timing and
+power views and are estimates.
+
+.. list-table:: Targets and results of release 1.3, run 14
+   :header-rows: 1
+   :widths: 22 26 40 12
+
+   * - Target
+     - Required
+     - Measured
+     - Status
+   * - Core clock ``clk``, SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV
+     - 1.0 GHz, setup at least +15 ps (goal)
+     - setup slack +29.2 ps (func, SS)
+     - met
+   * - Hold, 8 ps uncertainty
+     - met at SS and FF, at least +5 ps (goal)
+     - +6.2 ps (FF, both modes), +20.9 ps (SS)
+     - met
+   * - AXI clock ``aclk``, divided and synchronous
+     - 500 MHz
+     - in the slack above; ``aclk`` crossing registers 2.0 ps (SS) after and 0.4 ps (FF) before ``clk``, limit 30 ps
+     - met
+   * - Scan shift
+     - 100 MHz
+     - setup slack +4,597 ps (shift, SS)
+     - met
+   * - Modes
+     - func and shift, full scan in 8 chains, clock gating
+     - 8 chains of 985 flops on the clock-tree and final databases, shift simulation passes; 97.8% of 7,888 flops and all 8 macro clock pins gated
+     - met
+   * - Port budgets
+     - 450 ps ``smp_``, 400 ps ``res_``, 1.0 ns ``s_axi_`` and ``irq``
+     - sign-off ``sdc``, ``slack`` and ``clocks`` checks pass; port skew 12.7 ps
+     - met
+   * - Outline
+     - the 1.0 outline, ports, pins and order
+     - ``frozen`` passes; die 192.78 x 128.52 um (24,776 um2, the die-area goal), 59.5% routed; LEF equal to 1.0's
+     - met, frozen
+   * - Routing layers
+     - signal M1 to M7, M8 and M9 power only
+     - no wire on M8 or M9
+     - met
+   * - Power (goal)
+     - at most 40.0 mW at TT on the workload (1.2: 55.43)
+     - 35.41 mW, of which SRAMs 18.70, registers 5.40, logic 8.50 and clock network 2.82
+     - met
+   * - Cell area (goal)
+     - at most 8,200 um2
+     - 8,054.0 um2
+     - met
+   * - Hold buffers (project check)
+     - at most 2,500 in all and 200 at scan inputs
+     - 1,358 in all, 25 at scan inputs, none at SRAM inputs
+     - met
+   * - SRAM clock
+     - macro pins ahead of the launch registers by the 35 ps aim at FF, transition within the view's 227 ps at SS
+     - 47.9 to 50.9 ps ahead, at most 60.7 ps
+     - met
+   * - Macro gating
+     - every macro clock edge with its chip enable asserted or in a stalled cycle
+     - the gating check passes in the workload and stall runs (0.602 edges per cycle on the workload), and catches ``sram_gate_stuck_open``
+     - met
+   * - Static IR drop, 2 mW per SRAM
+     - at most 3% per rail
+     - 0.39% (2.7 mV) on VDD, 0.38% on VSS, at 35.41 mW (TT, workload)
+     - met
+   * - Vt mix
+     - SLVT at most 28% of cells
+     - 3.5%
+     - met
+   * - Results, throughput, stall
+     - bit-exact against the model, the cycle counts of 1.1
+     - all twelve testbench runs pass with the figures of 1.0 (``ue_cycles`` 6,550, group latency 59,068); gate-level runs pass; the four decode faults of 1.1 are caught
+     - met
+   * - Size
+     - about 50,000 cells plus eight SRAMs
+     - 53,410 cells in the 1.3 synthesis
+     - met
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 99.9% and 99.8%; 30 of 30 and 20 of 20
+     - met
+   * - Equivalence
+     - the final netlist against the 1.3 synthesis and RTL
+     - the sign-off's check passes, and the project's proof of the final netlist against the 1.3 RTL passes, both with ``scan_en`` at 0
+     - met
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 violations, LVS passes
+     - met
+
 
 .. list-table:: Release 1.3 against 1.2
    :header-rows: 1
@@ -585,5 +677,115 @@ Open in release 1.3:
   clock with its chip enable would save less.
 - The shift models carry nearly the figures of the func models, because the
   kit's scan flop keeps its data checks with ``scan_en`` at 1.
+- The open items of release 1.0 that concern the SRAM views, DRC, LVS, the
+  antenna rules and equivalence with ``scan_en`` at 0 still stand.
+
+
+Release 1.4
+===========
+
+Release 1.4 is the level ``srs_toa_speed_grade``, built in
+``build/speed_grade/``. It is a speed grade of release 1.3: the 1.3 RTL,
+synthesized under the 1.1 GHz constraints and laid out again with the 1.3 flow
+at the 1.0 outline, pins and abstract, as a drop-in for 1.3. ``clk`` runs at
+908 ps and ``aclk`` at 1,816 ps. The period is 1 ps under 1.1 GHz because the
+testbench toggles its clocks every half period at a precision of 1 ps, and at
+909 ps it counted cycles of 909 ps where each lasted 910 ps. The RTL is
+unchanged, so every cycle count of 1.1 holds. The build starts only once the
+1.3 layout has given the digests of run 14 (``runs/release_1.3.sha256``). The
+clocks, the closure and the targets are given in srs_toa specification,
+section Release 1.4.
+
+Sign-off
+--------
+
+Run 17, the record run of commit ef608c8 on a clean clone, ended in
+**SIGNOFF PASS** for this level, with every check passed and nothing pending. Run 16 records the trial layouts, the path
+classes before and after the fixes and a whole sign-off of the level alone
+(trial 16e), which failed only its record check, since the level had no
+recorded figures yet. The release run with the bars of the sign-off command
+(run 18) has not been made.
+
+Figures
+-------
+
+The figures of run 17 against the targets of the release are given in the
+README, section `Targets and results, release 1.4
+<../README.md#targets-and-results-release-14-level-srs_toa_speed_grade>`_.
+
+.. list-table:: Release 1.4 against 1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.3 (run 14, 1.0 GHz)
+     - 1.4 (run 17, 908 ps)
+   * - Power at TT on the workload
+     - 35.414 mW
+     - 37.284 mW
+   * - SRAMs, registers, clock network, logic
+     - 18.70, 5.40, 2.82, 8.50 mW
+     - 18.87, 6.16, 2.81, 9.44 mW
+   * - Setup and hold slack
+     - +29.2 and +6.2 ps
+     - +31.2 and +7.8 ps
+   * - SLVT share of cells
+     - 3.5%
+     - 4.07%
+   * - Cell area
+     - 8,054.0 um2
+     - 8,174.3 um2
+   * - Hold buffers in all, at scan inputs, at SRAM inputs
+     - 1,358, 25, 0
+     - 1,344, 44, 0
+   * - SRAM lead over the launch registers (FF)
+     - 47.9 to 50.9 ps
+     - 59.5 to 61.1 ps
+   * - Cells of the synthesis (sign-off count)
+     - 53,410
+     - 54,391
+
+Closed
+------
+
+Closed in release 1.4, with the figures of runs 16 and 17:
+
+- The block meets 908 ps with +31.2 ps of setup slack at SS and the 1.3 RTL.
+  Synthesis under the 1.1 GHz constraints gave 54,391 cells by the sign-off's
+  count (53,410 for 1.3), and the lane
+  products, ``u_cancel`` and detect share the worst paths.
+- The recovery stage no longer slows paths through their side loads. In 1.3
+  it swapped x2 XOR2 and XNOR2 cells for x1 cells whose inputs load their
+  driver 1.6 times as much, and its take-back looked only at cells on a short
+  path. At 1.1 GHz that cost 28 ps. With the load rules it kept all but
+  0.3 ps of the routed slack in trial 16b.
+- The SRAM clock keeps its lead at 1.1 GHz, where the two register trees need
+  no balancing delay, through the lead delay of the clock-tree stage, and the
+  clock balance check of 1.4 bounds the lead to 35 ps at FF. Without the
+  delay the lead was 16 ps and the check failed.
+- The functional constraints take the period from one variable, with
+  ``aclk`` and both reset bounds derived from it, and the constraints of 1.0
+  to 1.3 read as before: their layouts rebuilt with their digests from clean
+  clones of 8235e3d and 42c878e and in run 17.
+- The rebuilt 1.3 layout is compared with the run 14 digests before the 1.3
+  sign-off and the 1.4 build. A clean clone of 8235e3d passed that check in
+  10 min 53 s, and with one digest character changed it failed with ``the 1.3
+  layout differs from release 1.3``.
+- The level's chain faults damage the 1.4 databases and are caught by the
+  1.4 chain check.
+
+Open
+----
+
+Open in release 1.4:
+
+- The lead of the SRAM clock is 59.5 to 61.1 ps at FF, 25 ps above the aim.
+  The clock-tree stage sets it in steps of one root buffer (13 to 15 ps at
+  FF), and the final extraction adds 13 to 16 ps to the stage's estimate. It
+  costs setup only at the macro inputs, which keep more than 330 ps at SS.
+- The SRAM figures rest on the kit's typical-only view and the fixed 2 mW a
+  macro of the limits. A compiled memory must be checked for its cycle time
+  and power at 1.1 GHz.
+- The release run with the bars of the sign-off command has not been made.
 - The open items of release 1.0 that concern the SRAM views, DRC, LVS, the
   antenna rules and equivalence with ``scan_en`` at 0 still stand.
