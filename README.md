@@ -124,8 +124,10 @@ tree: the model's self-checks, the SRAM model test, the sign-off command's `lock
 workload and stall runs of 1.3 with its four-state check and of 1.4 at 908 ps, and then the 1.4
 synthesis and flow through the clock tree, the proof of the clock-tree netlist against the 1.3 RTL,
 the early sign-off on the placed 1.4 layout, and the floorplan and chain check on the 1.4
-clock-tree database. It ends with a line `N passed, N failed`, and passed 13 of 13 in 20 min 22 s on a clean clone of
-ef608c8 at 6 threads, beside a sign-off run of 8 threads. The 1.4 flow in CI
+clock-tree database. It ends with a line `N passed, N failed`, and passed 13 of 13 in 22 min 14 s on a clean clone of
+5ed2954 at 8 threads, with the machine otherwise idle but for a file copy, which is 2 minutes over
+the 20-minute aim. The 1.0 function checks take 7 minutes of it and those of 1.1, 1.3 and 1.4 about
+3 minutes each. The 1.4 flow in CI
 starts from synthesis without the older layouts (`SPG_AFTER=`). The layouts of 1.0 to 1.3 and their
 release digests, routing and the recovery stage, the views, the sign-off and the project checks on
 the final layouts, and the faults are left to `make signoff`.
