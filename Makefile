@@ -42,8 +42,7 @@ all: final bus_error recovery sram_gating speed_grade views
 define stamp_rule
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(2) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # synthesis
@@ -828,10 +827,6 @@ early: $(PNR)/3_place.def
 
 $(PNR)/3_place.def: $(PNR)/3_place.odb
 
-# continuous integration
-# Every step runs, and the last line counts them.
-ci_step = { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
-
 # the 1.4 netlist against the RTL once the clock-tree stage has stitched the chains, and the
 # constraints and taps of the placed layout
 $(SPG_PNR)/4_cts.v: $(SPG_PNR)/4_cts.odb
@@ -849,27 +844,38 @@ $(SPG)_early: $(SPG_PNR)/3_place.def
 # continuous integration
 # The function checks of every level, and the newest level's flow through the clock tree with its
 # early sign-off, floorplan and chain checks and the proof of its clock-tree netlist. The layouts of
-# the older levels and their digests are left to make signoff. Every step runs, and the last line
-# counts them.
-ci_step = { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2)" || { echo "FAIL $(2), see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }
+# the older levels and their digests are left to make signoff. Once the patched sources are made,
+# three lanes run side by side: the function checks of 1.0; those of 1.1 and 1.3; and the 1.4 flow
+# with CI_THREADS threads of its own, followed by the 1.4 function checks. Every step runs, each
+# result line gives the step's time, and the last line counts them.
+ci_step = { start=$$(date +%s); { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2), $$(( $$(date +%s) - start )) s" || { echo "FAIL $(2), $$(( $$(date +%s) - start )) s, see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }; }
 ci_function = signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(1)
-CI_STEPS := 13
+CI_THREADS ?= $(NUM_THREADS)
+CI_STEPS := 14
+
+ci_lane_1.0 = \
+	$(call ci_step,python3 model/check_model.py,model); \
+	$(call ci_step,$(MAKE) -s sram_model,sram_model); \
+	$(call ci_step,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(NUM_THREADS) --out $(BUILD)/signoff_ci,signoff_function)
+
+ci_lane_1.1_1.3 = \
+	$(call ci_step,$(call ci_function,$(ECO_LEVEL)),signoff_$(ECO)_function); \
+	$(call ci_step,$(MAKE) -s $(ECO)_sim,$(ECO)_sim); \
+	$(call ci_step,$(call ci_function,$(SG_LEVEL)),signoff_$(SG)_function); \
+	$(call ci_step,$(MAKE) -s $(SG)_sim && $(MAKE) -s $(SG)_xcheck,$(SG)_sim)
+
+ci_lane_1.4 = \
+	$(call ci_step,$(MAKE) $(SPG)_cts SPG_AFTER= NUM_THREADS=$(CI_THREADS),$(SPG)_clock_tree); \
+	$(call ci_step,$(MAKE) $(SPG)_cts_equiv SPG_AFTER= NUM_THREADS=$(CI_THREADS),$(SPG)_equivalence); \
+	$(call ci_step,$(MAKE) $(SPG)_early SPG_AFTER= NUM_THREADS=$(CI_THREADS),signoff_$(SPG)_early); \
+	$(call ci_step,$(MAKE) -s $(SPG)_chains CHAIN_STAGES=4_cts NUM_THREADS=$(CI_THREADS),$(SPG)_floorplan); \
+	$(call ci_step,$(call ci_function,$(SPG_LEVEL)),signoff_$(SPG)_function); \
+	$(call ci_step,$(MAKE) -s $(SPG)_sim,$(SPG)_sim)
 
 test:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci && touch $(BUILD)/ci/failed
-	@$(call ci_step,python3 model/check_model.py,model)
-	@$(call ci_step,$(MAKE) sram_model,sram_model)
-	@$(call ci_step,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(NUM_THREADS) --out $(BUILD)/signoff_ci,signoff_function)
-	@$(call ci_step,$(MAKE) -s $(ECO)_sources && $(call ci_function,$(ECO_LEVEL)),signoff_$(ECO)_function)
-	@$(call ci_step,$(MAKE) -s $(ECO)_sim,$(ECO)_sim)
-	@$(call ci_step,$(MAKE) -s $(SG)_sources && $(call ci_function,$(SG_LEVEL)),signoff_$(SG)_function)
-	@$(call ci_step,$(MAKE) -s $(SG)_sim && $(MAKE) -s $(SG)_xcheck,$(SG)_sim)
-	@$(call ci_step,$(call ci_function,$(SPG_LEVEL)),signoff_$(SPG)_function)
-	@$(call ci_step,$(MAKE) -s $(SPG)_sim,$(SPG)_sim)
-	@$(call ci_step,$(MAKE) $(SPG)_cts SPG_AFTER=,$(SPG)_clock_tree)
-	@$(call ci_step,$(MAKE) $(SPG)_cts_equiv SPG_AFTER=,$(SPG)_equivalence)
-	@$(call ci_step,$(MAKE) $(SPG)_early SPG_AFTER=,signoff_$(SPG)_early)
-	@$(call ci_step,$(MAKE) -s $(SPG)_chains CHAIN_STAGES=4_cts,$(SPG)_floorplan)
+	@$(call ci_step,$(MAKE) -s $(ECO)_sources $(SG)_sources,sources)
+	@{ $(ci_lane_1.0); } & { $(ci_lane_1.1_1.3); } & { $(ci_lane_1.4); }; wait
 	@echo "$$(( $(CI_STEPS) - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
