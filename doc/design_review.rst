@@ -412,7 +412,7 @@ Release 1.4
        The 1.3 design file is unchanged.
      - The level's ``design``, ``bench`` and ``power`` checks, which run at
        0.908 ns and report ``period_ns`` 0.908 and ``period_aclk_ns`` 1.816,
-       and the goals on both periods, runs 16 and 17
+       and the goals on both periods, runs 16, 17 and 18
    * - G2
      - A patch that moves part of the logic of a lane or ``u_cancel`` register
        across it keeps every port cycle, so it passes the locked testbench and
@@ -426,7 +426,7 @@ Release 1.4
        moves one register.
      - Not applicable while the sources are the 1.3 copy. The level's
        ``equiv`` check and ``make speed_grade_equiv`` prove the 1.4 netlist
-       against the 1.3 RTL, run 17
+       against the 1.3 RTL, runs 17 and 18
    * - G3
      - ``set_max_delay 1000`` from ``rst_n`` keeps the port gating within one
        ``clk`` cycle only at 1.0 GHz, and the 2,000 ps bound on ``aresetn``
@@ -439,7 +439,7 @@ Release 1.4
        derives what is left inside the block for each port class (706 ps
        for an ``aclk`` port path).
      - The level's ``sdc``, ``constrained`` and ``slack`` checks with the
-       1.1 GHz bounds, and the 1.4 views' constraints, runs 16 and 17
+       1.1 GHz bounds, and the 1.4 views' constraints, runs 16, 17 and 18
    * - G4
      - The chain faults of 1.3 are built by the 1.3 targets and caught by the
        1.3 chain check, which reads the 1.3 databases. The 1.4 chains are
@@ -449,4 +449,4 @@ Release 1.4
      - The level's own chain faults build ``speed_grade_fault_*``, which
        damage the 1.4 clock-tree and final databases, and are caught by
        ``make speed_grade_chains``.
-     - The level's ``faults`` check, runs 16 and 17
+     - The level's ``faults`` check, runs 16, 17 and 18

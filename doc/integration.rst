@@ -287,7 +287,9 @@ budgets are those of 1.3. The period is 1 ps under 1.1 GHz because the
 testbench toggles its clocks at a precision of 1 ps. The views of 1.4 are
 built into ``build/speed_grade/views/``, and its timing models of both modes
 are committed under ``views/speed_grade/``. The figures of this section come
-from trial 16e and run 17.
+from trial 16e and run 17. Run 18, the release sign-off of a clean clone with
+the release bars of the sign-off command, passed the level again with the
+same layout and figures.
 
 What an integrator of 1.3 must redo for 1.4:
 

@@ -516,7 +516,11 @@ Run 14, the record run of commit e560433 on a clean clone, ended in
 **SIGNOFF PASS** for this level, with every check passed and nothing pending.
 Run 15, the release run of commit 591bb62 on a clean clone with the release
 bars of the sign-off command, ended in **SIGNOFF PASS** for it again, and its
-record check found the figures of run 14. Run 13 records the trial layout and the expected power. The
+record check found the figures of run 14. Run 18, the release run of the
+five levels from a clean clone of fe2abb3, passed it with the release bars
+and all 10 project checks, among them the chains, the hold-buffer bounds and
+the proof of the final netlist, which the end of the session cut from run
+15. Run 13 records the trial layout and the expected power. The
 1.3 layout of run 14 has the same DEF as that of run 13.
 
 Figures
@@ -700,11 +704,15 @@ Sign-off
 --------
 
 Run 17, the record run of commit ef608c8 on a clean clone, ended in
-**SIGNOFF PASS** for this level, with every check passed and nothing pending. Run 16 records the trial layouts, the path
-classes before and after the fixes and a whole sign-off of the level alone
-(trial 16e), which failed only its record check, since the level had no
-recorded figures yet. The release run with the bars of the sign-off command
-(run 18) has not been made.
+**SIGNOFF PASS** for this level, with every check passed and nothing pending.
+Run 18, the release run of commit fe2abb3 on a clean clone with the release
+bars of the sign-off command, ended in **SIGNOFF PASS** for this level again,
+with all 10 project checks, the figures of run 17 in its record check, and
+the 1.4 DEF and GDS of ``runs/release_1.4.sha256``. In the same run 1.3
+passed with the release bars and every project check, and 1.0 passed. Run 16
+records the trial layouts, the path classes before and after the fixes and a
+whole sign-off of the level alone (trial 16e), which failed only its record
+check, since the level had no recorded figures yet.
 
 Figures
 -------
@@ -786,6 +794,5 @@ Open in release 1.4:
 - The SRAM figures rest on the kit's typical-only view and the fixed 2 mW a
   macro of the limits. A compiled memory must be checked for its cycle time
   and power at 1.1 GHz.
-- The release run with the bars of the sign-off command has not been made.
 - The open items of release 1.0 that concern the SRAM views, DRC, LVS, the
   antenna rules and equivalence with ``scan_en`` at 0 still stand.

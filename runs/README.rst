@@ -227,6 +227,17 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,174
      - 54,391
+   * - `18 <18_release_1_4.rst>`_
+     - fe2abb3
+     - release sign-off of the five levels from a clean clone (``--release``), 1.0, 1.3 and 1.4
+       SIGNOFF PASS with every project check, 1.1 and 1.2 SIGNOFF FAIL on their open items
+     - +31.2
+     - 0
+     - +7.8
+     - none
+     - 0
+     - 8,174
+     - 54,391
 
 From run 08 on, a row gives the figures of release 1.1, from run 11 on of release 1.2, and from
 run 13 on of release 1.3, and from run 16 on of release 1.4. Releases 1.2 to 1.4 count the cells

@@ -28,22 +28,24 @@ described in [doc/releases.rst](doc/releases.rst).
 | 1.1 | `srs_toa_bus_error` | SLVERR for an address without a register, as a functional ECO on the routed 1.0 layout | SIGNOFF OPEN (equivalence) | 10 | 4cd2809 |
 | 1.2 | `srs_toa_recovery` | the 1.1 RTL laid out again from synthesis, to recover area and power | SIGNOFF OPEN (power goal) | 12 | d95b17e |
 | 1.3 | `srs_toa_sram_gating` | the 1.1 RTL with a clock gate for each SRAM macro, laid out again with the 1.2 flow | SIGNOFF PASS | 14, 15 | e560433, 591bb62 |
-| 1.4 | `srs_toa_speed_grade` | the 1.3 RTL synthesized and laid out again at 1.1 GHz (908 ps) | SIGNOFF PASS | 17 | ef608c8 |
+| 1.4 | `srs_toa_speed_grade` | the 1.3 RTL synthesized and laid out again at 1.1 GHz (908 ps) | SIGNOFF PASS | 17, 18 | ef608c8, fe2abb3 |
 
 Release 1.1 is not signed off, because the sign-off's equivalence check leaves 36 registers of
 three lane products undecided (a `tool:` item in `signoff/pending`); the project's own proof stands
 in. Release 1.2 is not signed off, because its power is over the goal that it set itself. Release
 1.3 meets every target, with nothing pending. Release 1.4 meets every target of its own and every
 locked limit, with nothing pending, and is a drop-in for 1.3. Its period is 908 ps, 1 ps under
-1.1 GHz, because the locked testbench toggles its clocks at a precision of 1 ps. Its release run
-with the bars of the sign-off command has not been made yet. The open items of 1.0 that concern the
+1.1 GHz, because the locked testbench toggles its clocks at a precision of 1 ps. Run 18, the release
+run of all five levels with the bars of the sign-off command, passed 1.0, 1.3 and 1.4 with every
+project check and gave the 1.4 layout of run 17. The open items of 1.0 that concern the
 SRAM's typical-only views, DRC on part of the die, LVS of the metal only, the kit's lack of antenna
 rules and equivalence with `scan_en` at 0 still stand in every release.
 
 ## Targets and results, release 1.4 (level `srs_toa_speed_grade`)
 
 Every figure comes from run 17, the record sign-off of the five levels from a clean clone of commit
-ef608c8, and from the project's own checks of the same run, unless the row says otherwise. Release
+ef608c8, and from the project's own checks of the same run, unless the row says otherwise. Run 18,
+the release sign-off of a clean clone of fe2abb3, found the same figures and layout. Release
 1.4 holds the locked limits of 1.0 and its own goals. Its RTL is that of 1.3, and its outline, pins
 and abstract are those of 1.0. Figures that involve the SRAM rest on its typical-only timing and
 power views and are estimates. The targets and figures of earlier releases are in
