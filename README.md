@@ -126,13 +126,16 @@ tree: the model's self-checks, the SRAM model test, the sign-off command's `lock
 workload and stall runs of 1.3 with its four-state check and of 1.4 at 908 ps, and then the 1.4
 synthesis and flow through the clock tree, the proof of the clock-tree netlist against the 1.3 RTL,
 the early sign-off on the placed 1.4 layout, and the floorplan and chain check on the 1.4
-clock-tree database. It ends with a line `N passed, N failed`, and passed 13 of 13 in 22 min 14 s on a clean clone of
-5ed2954 at 8 threads, with the machine otherwise idle but for a file copy, which is 2 minutes over
-the 20-minute aim. The 1.0 function checks take 7 minutes of it and those of 1.1, 1.3 and 1.4 about
-3 minutes each. The 1.4 flow in CI
-starts from synthesis without the older layouts (`SPG_AFTER=`). The layouts of 1.0 to 1.3 and their
-release digests, routing and the recovery stage, the views, the sign-off and the project checks on
-the final layouts, and the faults are left to `make signoff`.
+clock-tree database. Once the patched sources are made, three lanes run side by side: the 1.0
+checks, the 1.1 and 1.3 checks, and the 1.4 flow (8 threads, `CI_THREADS`) followed by the 1.4
+checks; the function checks take 6 threads (`NUM_THREADS`). Each step prints its time, and the run
+ends with a line `N passed, N failed`. A clean clone of 1576459 passed 14 of 14 through `.ci/run`
+with an empty HOME in 8 min 56 s on an otherwise idle machine, within the 20-minute aim. Its lanes
+took 8 min 29 s (1.0, of which the 1.0 sign-off checks 8 min 21 s), 7 min 32 s (1.1 and 1.3) and
+8 min 52 s (1.4).
+The 1.4 flow in CI starts from synthesis without the older layouts (`SPG_AFTER=`). The layouts of
+1.0 to 1.3 and their release digests, routing and the recovery stage, the views, the sign-off and
+the project checks on the final layouts, and the faults are left to `make signoff`.
 
 | Target | Result |
 | --- | --- |
