@@ -744,7 +744,8 @@ $(eval $(call layout_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),FROZEN_ROW
 
 # the project checks of a level with gated macros on the 1.3 sources, after the sign-off command
 # $(1) target prefix, $(2) build folder, $(3) layout folder, $(4) netlist, $(5) synthesis folder,
-# $(6) view files, $(7) functional constraints, $(8) settings of the clock balance check
+# $(6) view files, $(7) functional constraints, $(8) settings of the clock balance check,
+# $(9) digest check of the release before
 define gated_level_checks
 $(2)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(3)/6_final.odb $(SG_SRC)/patched
 	@mkdir -p $$(@D)
@@ -763,7 +764,7 @@ signoff_$(1): private CHECKS_FAILED := $(2)/own_checks.failed
 signoff_$(1): private PNR := $(3)
 signoff_$(1): private NETLIST := $(4)
 signoff_$(1): private SDC := $(7)
-signoff_$(1): $(4) $(3)/6_final.gds $(2)/scan/files.f $(6) $(BUILD)/release_1.3.ok
+signoff_$(1): $(4) $(3)/6_final.gds $(2)/scan/files.f $(6) $(9)
 	rm -f $$(CHECKS_FAILED) $(2)/scan/chains.txt
 	signoff run signoff/$(TOP)_$(1).toml -j $$(NUM_THREADS) $$(SIGNOFF_FLAGS) || touch $$(CHECKS_FAILED)
 	@$$(call own_check,DESIGN_FILE=$$(PNR)/6_final.def CHAIN_FILE=$(2)/scan/chains.txt $$(call place_and_route,scripts/scan_chains.tcl,$(2)/scan/chains.log),$(1)_scan_chains)
@@ -778,13 +779,13 @@ signoff_$(1): $(4) $(3)/6_final.gds $(2)/scan/files.f $(6) $(BUILD)/release_1.3.
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_equiv,$(1)_equiv)
 endef
 
-$(eval $(call gated_level_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),$(SG_SYNTH),$(SG_VIEW_FILES),$(SDC),))
+$(eval $(call gated_level_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),$(SG_SYNTH),$(SG_VIEW_FILES),$(SDC),,$(BUILD)/release_1.3.ok))
 
 # The 1.4 level's project checks are those of 1.3 on the 1.4 layout, timed at 1.1 GHz where a
 # check reads the constraints, with the SRAM lead bounded. Its outline is the frozen one of 460
 # rows too.
 $(eval $(call layout_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),FROZEN_ROWS=460,$(SPG_SDC)))
-$(eval $(call gated_level_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),$(SPG_SYNTH),$(SPG_VIEW_FILES),$(SPG_SDC),SRAM_LEAD_MIN=35 ))
+$(eval $(call gated_level_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),$(SPG_SYNTH),$(SPG_VIEW_FILES),$(SPG_SDC),SRAM_LEAD_MIN=35 ,$(BUILD)/release_1.4.ok))
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
