@@ -76,7 +76,8 @@ proc mean_latency {clock} {
     if {![clocked $inst] || [[$inst getMaster] isBlock] || [[$inst findITerm CLK] getNet] eq "NULL"} {
       continue
     }
-    if {[get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] ne $clock} {
+    set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+    if {![llength $clocks] || [get_full_name $clocks] ne $clock} {
       continue
     }
     set total [expr {$total + [clock_arrival $inst]}]
@@ -305,14 +306,17 @@ while 1 {
 # a tap at the clock port leaves the macros short of their lead. That happens when aclk and clk
 # need no balancing delay, which gave the lead in release 1.3. One buffer on each root a round
 # keeps the two trees balanced.
+# SRAM_LEAD_AIM sets the lead that the rounds reach at this stage's estimate, in place of the
+# final one, since extraction of the routed layout adds 12 to 18 ps to it.
 if {[info exists ::env(SRAM_LEAD_DELAY)] && $::env(SRAM_LEAD_DELAY)} {
+  set lead_aim [expr {[info exists ::env(SRAM_LEAD_AIM)] ? $::env(SRAM_LEAD_AIM) : $sram_clock_lead}]
   set spine_input [$spine findITerm A]
   for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set references [lmap macro [macro_instances] {mean [lmap inst [register_neighbours $macro backward] {fast_arrival $inst}]}]
     set lead [expr {[mean $references] - [mean [lmap macro [macro_instances] {fast_arrival $macro clk}]]}]
-    puts [format "macro clock lead %.1f ps, aim %.1f ps" $lead $sram_clock_lead]
-    if {$lead >= $sram_clock_lead} {
+    puts [format "macro clock lead %.1f ps, aim %.1f ps" $lead $lead_aim]
+    if {$lead >= $lead_aim} {
       break
     }
     foreach clock {clk aclk} {

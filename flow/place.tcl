@@ -165,6 +165,12 @@ foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# spare clusters
+# SPARES=1 fixes the spare cells in place now, so that legalization makes room for them
+if {[info exists ::env(SPARES)] && $::env(SPARES)} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # repair and legalize
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

@@ -31,12 +31,32 @@ proc scan_flop {inst} {
   return [string match SDFH* [[$inst getMaster] getName]]
 }
 
+proc spare_leaf {flops} {
+  foreach flop $flops {
+    if {![string match spare_* [$flop getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# a spare flop's clock gate is held shut in functional operation, so its clock and arrival
+# are read at the gate's clock input
+proc clock_pin {inst} {
+  set pin [get_pins [$inst getName]/CLK]
+  if {![llength [get_property $pin clocks]]} {
+    set gate [net_driver [[$inst findITerm CLK] getNet]]
+    set pin [get_pins [$gate getName]/CLK]
+  }
+  return $pin
+}
+
 proc flop_clock {inst} {
-  return [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+  return [get_full_name [get_property [clock_pin $inst] clocks]]
 }
 
 proc early_arrival {inst} {
-  return [get_property [get_pins [$inst getName]/CLK] arrival_min_rise]
+  return [get_property [clock_pin $inst] arrival_min_rise]
 }
 
 # leaves
@@ -226,6 +246,7 @@ foreach pin $pins item $keyed {
     lassign $entry leaf flop
     dict lappend by_clock [dict get $leaf_clock $leaf] $entry
   }
+  set final_clock [expr {[dict exists $by_clock clk] ? "clk" : "aclk"}]
   set previous [scan_in_net $chain]
   set x $pin_x
   set y $pin_y
@@ -254,8 +275,21 @@ foreach pin $pins item $keyed {
       [$latch findITerm Q] connect $previous
       incr lockups
     }
+    # a spare flop holds an unknown value in functional operation, so no chain ends on one
+    set ordered [lsort -real -decreasing -index 1 $keyed_leaves]
+    if {$clock eq $final_clock && [spare_leaf [dict get $members [lindex $ordered end 0]]]} {
+      for {set k [expr {[llength $ordered] - 2}]} {$k >= 0} {incr k -1} {
+        if {![spare_leaf [dict get $members [lindex $ordered $k 0]]]} {
+          break
+        }
+      }
+      if {$k < 0} {
+        error "chain $chain ends in spare flops alone"
+      }
+      set ordered [list {*}[lreplace $ordered $k $k] [lindex $ordered $k]]
+    }
     set run {}
-    foreach leaf_item [lsort -real -decreasing -index 1 $keyed_leaves] {
+    foreach leaf_item $ordered {
       set segment [walk [dict get $members [lindex $leaf_item 0]] $x $y]
       foreach flop $segment {
         [$flop findITerm SI] connect $previous
@@ -297,6 +331,11 @@ set hop_margin 10.0
 proc hop_slack {flop} {
   set paths [find_timing_paths -path_delay min -scenes fast -to [get_pins [$flop getName]/SI]]
   if {![llength $paths]} {
+    # a hop from a spare flop launches from a clock that functional operation holds off
+    set source [net_driver [[$flop findITerm SI] getNet]]
+    if {$source ne "" && [string match spare_* [$source getName]]} {
+      return 1e9
+    }
     error "scan input of [$flop getName] is not timed"
   }
   return [get_property [lindex $paths 0] slack]
@@ -324,6 +363,9 @@ foreach run $runs {
     set here [lindex $run $k]
     set next [lindex $run [expr {$k + 1}]]
     set after [lindex $run [expr {$k + 2}]]
+    if {[spare_leaf $here] || [spare_leaf $next] || [spare_leaf $after]} {
+      continue
+    }
     if {[hop_slack [lindex $here 0]] >= $hop_margin} {
       continue
     }
