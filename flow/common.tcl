@@ -284,9 +284,31 @@ proc repair_hold {margin} {
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   }
   repair_timing -hold -hold_margin $margin {*}$options
+
+  # SHIFT_HOLD=1 repairs once more with scan_en free, since the clock gates of the spare flops
+  # are shut while it is held at 0 and their scan hops are timed in the shift mode alone
+  if {[info exists ::env(SHIFT_HOLD)] && $::env(SHIFT_HOLD)} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $margin {*}$options
+    set_case_analysis 0 [get_ports scan_en]
+  }
   if {$delay_cells} {
     set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
   }
+}
+
+# a spare flop's clock gate is held shut in functional operation, so its clock and arrival are
+# read at the gate's clock input
+proc register_clock_pin {inst} {
+  set pin [get_pins [$inst getName]/CLK]
+  if {![llength [get_property $pin clocks]]} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/CLK]
+      }
+    }
+  }
+  return $pin
 }
 
 # the tie cells and nets left behind when a scan output is taken over by a chain

@@ -40,23 +40,12 @@ proc spare_leaf {flops} {
   return 1
 }
 
-# a spare flop's clock gate is held shut in functional operation, so its clock and arrival
-# are read at the gate's clock input
-proc clock_pin {inst} {
-  set pin [get_pins [$inst getName]/CLK]
-  if {![llength [get_property $pin clocks]]} {
-    set gate [net_driver [[$inst findITerm CLK] getNet]]
-    set pin [get_pins [$gate getName]/CLK]
-  }
-  return $pin
-}
-
 proc flop_clock {inst} {
-  return [get_full_name [get_property [clock_pin $inst] clocks]]
+  return [get_full_name [get_property [register_clock_pin $inst] clocks]]
 }
 
 proc early_arrival {inst} {
-  return [get_property [clock_pin $inst] arrival_min_rise]
+  return [get_property [register_clock_pin $inst] arrival_min_rise]
 }
 
 # leaves
@@ -246,7 +235,6 @@ foreach pin $pins item $keyed {
     lassign $entry leaf flop
     dict lappend by_clock [dict get $leaf_clock $leaf] $entry
   }
-  set final_clock [expr {[dict exists $by_clock clk] ? "clk" : "aclk"}]
   set previous [scan_in_net $chain]
   set x $pin_x
   set y $pin_y
@@ -275,16 +263,17 @@ foreach pin $pins item $keyed {
       [$latch findITerm Q] connect $previous
       incr lockups
     }
-    # a spare flop holds an unknown value in functional operation, so no chain ends on one
+    # a spare flop holds an unknown value in functional operation, so no chain and no run ahead
+    # of a lockup latch ends on one
     set ordered [lsort -real -decreasing -index 1 $keyed_leaves]
-    if {$clock eq $final_clock && [spare_leaf [dict get $members [lindex $ordered end 0]]]} {
+    if {[spare_leaf [dict get $members [lindex $ordered end 0]]]} {
       for {set k [expr {[llength $ordered] - 2}]} {$k >= 0} {incr k -1} {
         if {![spare_leaf [dict get $members [lindex $ordered $k 0]]]} {
           break
         }
       }
       if {$k < 0} {
-        error "chain $chain ends in spare flops alone"
+        error "chain $chain has a run of spare flops alone"
       }
       set ordered [list {*}[lreplace $ordered $k $k] [lindex $ordered $k]]
     }

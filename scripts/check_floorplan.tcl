@@ -135,7 +135,7 @@ proc scan_stops {net} {
 }
 
 proc flop_clock {inst} {
-  return [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+  return [get_full_name [get_property [register_clock_pin $inst] clocks]]
 }
 
 proc check_design {expect} {

@@ -9,7 +9,7 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 
 proc flop_clock {inst} {
-  return [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+  return [get_full_name [get_property [register_clock_pin $inst] clocks]]
 }
 
 # each load on a net that leads to the next scan stop, through buffers and inverters, with that

@@ -52,7 +52,7 @@ proc flop_clock {inst} {
   if {$inst eq "" || [$inst findITerm CLK] eq "NULL"} {
     return ""
   }
-  return [get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]]
+  return [get_full_name [get_property [register_clock_pin $inst] clocks]]
 }
 
 # a latch between flops of two clocks, so that its loss is a clock change on the chain
