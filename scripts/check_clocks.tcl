@@ -83,15 +83,38 @@ foreach inst [$block getInsts] {
 }
 set macros [lsort -dictionary $macros]
 
+# a flop behind a clock gate whose enable is tied low, such as a spare, has no functional clock
+proc held_shut {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    set enable [[$iterm getInst] findITerm ENA]
+    if {![$iterm isOutputSignal] || $enable eq "NULL" || [$enable getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$enable getNet] getITerms] {
+      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set clock_pins {}
 set register_pins {}
 set sram_clock_pins {}
+set held 0
 foreach clock {clk aclk} {
   dict set clock_pins $clock {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     regexp {^(.*)/[^/]+$} $name -> inst
-    if {$inst in $macros} {
+    if {[held_shut $inst]} {
+      incr held
+    } elseif {$inst in $macros} {
       dict set sram_clock_pins $inst [list $name $clock]
     } else {
       dict set clock_pins $clock $name $inst
@@ -105,6 +128,10 @@ foreach clock {clk aclk} {
   if {![dict size [dict get $clock_pins $clock]]} {
     lappend problems "no registers on $clock"
   }
+}
+
+if {$held} {
+  puts "$held flops behind clock gates with their enable tied low are left out"
 }
 
 # crossing registers
@@ -364,8 +391,10 @@ if {[dict exists $transitions SS]} {
 
 # sram lead at FF
 # SRAM_LEAD_MIN bounds the lead of every macro clock pin over the flops that launch into its
-# inputs, since hold at those inputs binds at the fast corner.
+# inputs, since hold at those inputs binds at the fast corner. SRAM_LEAD_MAX bounds it from
+# above, since any more lead only takes setup from the macro inputs.
 set lead_min [expr {[info exists ::env(SRAM_LEAD_MIN)] ? $::env(SRAM_LEAD_MIN) : ""}]
+set lead_max [expr {[info exists ::env(SRAM_LEAD_MAX)] ? $::env(SRAM_LEAD_MAX) : ""}]
 set lead_failures {}
 if {![dict exists $leads FF]} {
   lappend problems "no sram lead at FF"
@@ -373,11 +402,18 @@ if {![dict exists $leads FF]} {
   set least [tcl::mathfunc::min {*}[dict values [dict get $leads FF]]]
   set most [tcl::mathfunc::max {*}[dict values [dict get $leads FF]]]
   puts [format "sram lead at FF: %.1f to %.1f ps%s" $least $most \
-    [expr {$lead_min eq "" ? ", not bounded" : [format ", least allowed %.1f ps" $lead_min]}]]
+    [expr {$lead_min eq "" ? ", not bounded" : [format ", least allowed %.1f ps" $lead_min]}][expr {$lead_max eq "" ? "" : [format ", most %.1f ps" $lead_max]}]]
   if {$lead_min ne ""} {
     dict for {macro lead} [dict get $leads FF] {
       if {$lead < $lead_min} {
         lappend lead_failures [format "%s leads by %.1f ps" $macro $lead]
+      }
+    }
+  }
+  if {$lead_max ne ""} {
+    dict for {macro lead} [dict get $leads FF] {
+      if {$lead > $lead_max} {
+        lappend lead_failures [format "%s leads by %.1f ps, over %.1f ps" $macro $lead $lead_max]
       }
     }
   }
@@ -393,7 +429,7 @@ if {[llength $problems]} {
   exit 1
 }
 if {[llength $lead_failures]} {
-  puts "CLOCK BALANCE FAIL: sram lead under [format %.1f $lead_min] ps at FF: [join $lead_failures {, }]"
+  puts "CLOCK BALANCE FAIL: sram lead out of bounds at FF: [join $lead_failures {, }]"
   exit 1
 }
 set worst [tcl::mathfunc::max {*}[lmap difference [dict values $balance] {expr {abs($difference)}}]]
