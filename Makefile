@@ -31,11 +31,11 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all speed_grade speed_grade_synth picture_speed_grade sram_gating sram_gating_synth sram_gating_sources picture_sram_gating recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all spares spares_synth speed_grade speed_grade_synth picture_speed_grade sram_gating sram_gating_synth sram_gating_sources picture_sram_gating recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
-all: final bus_error recovery sram_gating speed_grade views
+all: final bus_error recovery sram_gating speed_grade spares views
 
 # A result is rebuilt when the sha256 of its inputs changes, not their dates. Each rule below writes
 # the sums to a stamp file and touches it only when they differ.
@@ -232,11 +232,15 @@ $(ECO)_sim: $(ECO_SRC)/patched
 	done < $(ECO_SIM)/runs.txt
 	@test ! -e $(ECO_SIM)/failed
 
+# ECO_XCHECK_DIR lets a later level keep the run in its own build folder
+ECO_XCHECK_DIR ?= $(ECO_BUILD)
+
 $(ECO)_xcheck: $(ECO_SRC)/patched
-	sed -e 's|^rtl/|$(ECO_BENCH_RTL)/|' -e 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/srs_toa_xcheck.f > $(ECO_BUILD)/xcheck.f
-	$(call simulate,$(ECO_BUILD)/xcheck.f,srs_toa_xcheck_tb,$(SEED),$(XCHECK_FLAGS),$(ECO_BUILD)/xcheck.log) \
-		&& tail -n 1 $(ECO_BUILD)/xcheck.log | grep -qx 'XCHECK PASS' \
-		&& echo "pass $(ECO)_xcheck" || { echo "FAIL $(ECO)_xcheck, see $(ECO_BUILD)/xcheck.log"; exit 1; }
+	@mkdir -p $(ECO_XCHECK_DIR)
+	sed -e 's|^rtl/|$(ECO_BENCH_RTL)/|' -e 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/srs_toa_xcheck.f > $(ECO_XCHECK_DIR)/xcheck.f
+	$(call simulate,$(ECO_XCHECK_DIR)/xcheck.f,srs_toa_xcheck_tb,$(SEED),$(XCHECK_FLAGS),$(ECO_XCHECK_DIR)/xcheck.log) \
+		&& tail -n 1 $(ECO_XCHECK_DIR)/xcheck.log | grep -qx 'XCHECK PASS' \
+		&& echo "pass $(ECO)_xcheck" || { echo "FAIL $(ECO)_xcheck, see $(ECO_XCHECK_DIR)/xcheck.log"; exit 1; }
 
 # release 1.2, the 1.1 RTL laid out again
 # The patched RTL is synthesized as for 1.0 and laid out by the 1.0 stage scripts under the
@@ -401,14 +405,18 @@ $(SG)_bench: $(SG_SRC)/patched $(SG_CHECK)
 	$(call sg_bench_runs,$(SG_FULL_BENCH),^\+test=)
 
 # The four-state list predates the macro gates, so the gate and its cell model are added.
+# SG_XCHECK_DIR lets a later level keep the run in its own build folder.
+SG_XCHECK_DIR ?= $(SG_BUILD)
+
 $(SG)_xcheck: $(SG_SRC)/patched
+	@mkdir -p $(SG_XCHECK_DIR)
 	{ sed -e 's|^rtl/|$(SG_BENCH_RTL)/|' -e 's|^tb/|$(SG_SRC)/tb/|' $(SG_SRC)/tb/srs_toa_xcheck.f; \
 		grep -qx 'rtl/sram_clock_gate.sv' $(SG_SRC)/tb/srs_toa_xcheck.f || echo $(SG_BENCH_RTL)/sram_clock_gate.sv; \
 		grep -qx 'sim/ICGx4DC_ASAP7_75t_L.sv' $(SG_SRC)/tb/srs_toa_xcheck.f || echo sim/ICGx4DC_ASAP7_75t_L.sv; \
-	} > $(SG_BUILD)/xcheck.f
-	$(call simulate,$(SG_BUILD)/xcheck.f,srs_toa_xcheck_tb,$(SEED),$(XCHECK_FLAGS),$(SG_BUILD)/xcheck.log) \
-		&& tail -n 1 $(SG_BUILD)/xcheck.log | grep -qx 'XCHECK PASS' \
-		&& echo "pass $(SG)_xcheck" || { echo "FAIL $(SG)_xcheck, see $(SG_BUILD)/xcheck.log"; exit 1; }
+	} > $(SG_XCHECK_DIR)/xcheck.f
+	$(call simulate,$(SG_XCHECK_DIR)/xcheck.f,srs_toa_xcheck_tb,$(SEED),$(XCHECK_FLAGS),$(SG_XCHECK_DIR)/xcheck.log) \
+		&& tail -n 1 $(SG_XCHECK_DIR)/xcheck.log | grep -qx 'XCHECK PASS' \
+		&& echo "pass $(SG)_xcheck" || { echo "FAIL $(SG)_xcheck, see $(SG_XCHECK_DIR)/xcheck.log"; exit 1; }
 
 # release 1.4, the 1.1 GHz speed grade
 # The 1.3 sources, synthesized as for 1.0 under the 1.1 GHz functional constraints and laid out
@@ -465,6 +473,49 @@ SPG_SIM := $(SPG_BUILD)/sim
 
 $(SPG)_sim: $(SG_SRC)/patched $(SG_CHECK)
 	$(call sg_bench_runs,$(SPG_SIM),^\+test=(workload|stall),+period_ns=$(SPG_PERIOD_NS))
+
+# release 1.5, spare cells
+# The 1.4 sources and constraints, synthesized by the same script, laid out again with the 1.4
+# flow and spare clusters fixed in place between global placement and legalization. The build
+# starts only once the 1.4 layout has given its release digests.
+SPR := spares
+SPR_LEVEL := $(TOP)_$(SPR)
+SPR_BUILD := $(BUILD)/$(SPR)
+SPR_SYNTH := $(SPR_BUILD)/synth
+SPR_NETLIST := $(SPR_SYNTH)/$(TOP).v
+SPR_PNR := $(SPR_BUILD)/pnr
+
+$(eval $(call stamp_rule,$(SPR_SYNTH)/inputs.sha256,eco/$(SPG)/design.json $(SG_RTL_FILES) $(SPG_SDC) $(SDC) tools/synth.tcl tools/tools.mk))
+
+$(SPR_NETLIST): private RTL_FILES := $(SG_RTL_FILES)
+$(SPR_NETLIST): private SDC := $(SPG_SDC)
+$(SPR_NETLIST): $(SPR_SYNTH)/inputs.sha256
+	$(call synthesize,$(SPR_SYNTH),)
+
+$(SPR)_synth: $(SPR_NETLIST)
+
+spr_stage_rule = $(call level_stage_rule,$(1),$(2),$(3),$(4),$(5),$(SPR_PNR),$(SPR_NETLIST),$(SPR),$(SPG_SDC))
+
+# CI lays out the 1.5 netlist without the older layouts, so it sets SPR_AFTER empty
+SPR_AFTER ?= $(BUILD)/release_1.4.ok
+SPR_PLACE := $(REC_SCAN) $(SG_GATES) SPARES=1
+SPR_HOLD := $(REC_HOLD) SHIFT_HOLD=1
+SPR_CTS := $(REC_SCAN) $(SPR_HOLD) SRAM_SPINE_STEP=100 SIZE_WEAK_DRIVERS=50 $(SG_GATES) SRAM_LEAD_DELAY=1 SRAM_LEAD_AIM=23
+
+$(eval $(call spr_stage_rule,floorplan,1_floorplan,$(SPR_NETLIST) $(SPR_AFTER),,))
+$(eval $(call spr_stage_rule,pdn,2_pdn,$(SPR_PNR)/1_floorplan.odb,,))
+$(eval $(call spr_stage_rule,place,3_place,$(SPR_PNR)/2_pdn.odb,$(SPR_PLACE),flow/spares.tcl))
+$(eval $(call spr_stage_rule,cts,4_cts,$(SPR_PNR)/3_place.odb,$(SPR_CTS),flow/scan_leaf.tcl flow/size_drivers.tcl))
+$(eval $(call spr_stage_rule,route,5_route,$(SPR_PNR)/4_cts.odb,$(SPR_HOLD),))
+$(eval $(call spr_stage_rule,eco,5_eco,$(SPR_PNR)/5_route.odb,$(SPR_HOLD),))
+$(eval $(call spr_stage_rule,eco,5_recover,$(SPR_PNR)/5_eco.odb,$(SPR_HOLD) ECO_INPUT=5_eco ECO_OUTPUT=5_recover ECO_RECOVER=1 RECOVER_LOADS=1,flow/recover.tcl))
+$(eval $(call spr_stage_rule,final,6_final,$(SPR_PNR)/5_recover.odb,FINAL_INPUT=5_recover,))
+
+$(SPR_PNR)/spares.txt: $(SPR_PNR)/3_place.odb
+
+$(eval $(call gds_rule,$(SPR_PNR)))
+
+$(SPR): $(SPR_PNR)/6_final.gds $(SPR_NETLIST)
 
 # layout picture
 # The README's picture is drawn from the GDS by KLayout and committed as doc/layout.png.
@@ -619,8 +670,28 @@ views/$(SPG)/%: $(SPG_VIEWS)/%
 .PHONY: $(SPG)_views
 $(SPG)_views: $(SPG_VIEW_FILES) $(SPG_COMMITTED_VIEWS)
 
+# The 1.5 views are those of 1.4 at the new layout, with the spare list for the metal fix, which
+# is committed beside the six models under views/$(SPR)/.
+SPR_VIEWS := $(SPR_BUILD)/views
+SPR_SPARE_LIST := $(TOP)_spares.txt
+SPR_VIEW_FILES := $(call view_files,$(SPR_VIEWS),shift) $(SPR_VIEWS)/$(SPR_SPARE_LIST)
+SPR_COMMITTED_VIEWS := $(call view_models,views/$(SPR),shift) views/$(SPR)/$(SPR_SPARE_LIST)
+
+$(eval $(call views_rules,$(SPR_VIEWS),$(SPR_PNR),shift,$(SPG_SDC)))
+
+$(SPR_VIEWS)/$(SPR_SPARE_LIST): $(SPR_PNR)/spares.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+views/$(SPR)/%: $(SPR_VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: $(SPR)_views
+$(SPR)_views: $(SPR_VIEW_FILES) $(SPR_COMMITTED_VIEWS)
+
 views: $(VIEW_FILES) $(COMMITTED_VIEWS) $(ECO_VIEW_FILES) $(ECO_COMMITTED_VIEWS) $(REC_VIEW_FILES) $(REC_COMMITTED_VIEWS) \
-	$(SG_VIEW_FILES) $(SG_COMMITTED_VIEWS) $(SPG_VIEW_FILES) $(SPG_COMMITTED_VIEWS)
+	$(SG_VIEW_FILES) $(SG_COMMITTED_VIEWS) $(SPG_VIEW_FILES) $(SPG_COMMITTED_VIEWS) $(SPR_VIEW_FILES) $(SPR_COMMITTED_VIEWS)
 
 # sign-off
 # The command judges the layout, and the project's own checks cover the rest. Every check runs, and
@@ -648,11 +719,23 @@ $(REC_BUILD)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(RE
 # $(1) check, $(2) name; a miss fails unless signoff/pending lists the name
 own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && echo "open $(2)" || { echo "FAIL $(2)"; touch $(CHECKS_FAILED); }; }
 
-# The four levels are judged in order of release, and the target fails at the end if any had a
-# miss.
-signoff: signoff_$(TOP) signoff_$(ECO) signoff_$(REC) signoff_$(SG) signoff_$(SPG)
+# The layouts are built first, in order of release and at the thread count of their digests. The
+# six levels share no build folder, so they are then judged SIGNOFF_JOBS at a time with the
+# SIGNOFF_THREADS split between them, the longest first. The target fails at the end if any level
+# had a miss.
+SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= $(shell nproc)
+SIGNOFF_LEVELS := signoff_$(ECO) signoff_$(TOP) signoff_$(SPR) signoff_$(SPG) signoff_$(SG) signoff_$(REC)
+LEVEL_THREADS = $(shell echo $$(( $(SIGNOFF_THREADS) / $(SIGNOFF_JOBS) > 0 ? $(SIGNOFF_THREADS) / $(SIGNOFF_JOBS) : 1 )))
+
+.PHONY: signoff_levels
+signoff:
+	$(MAKE) release_layout $(SPR)
+	$(MAKE) -j $(SIGNOFF_JOBS) --output-sync=target signoff_levels NUM_THREADS=$(LEVEL_THREADS)
 	@test ! -e $(BUILD)/own_checks.failed -a ! -e $(ECO_BUILD)/own_checks.failed -a ! -e $(REC_BUILD)/own_checks.failed \
-		-a ! -e $(SG_BUILD)/own_checks.failed -a ! -e $(SPG_BUILD)/own_checks.failed
+		-a ! -e $(SG_BUILD)/own_checks.failed -a ! -e $(SPG_BUILD)/own_checks.failed -a ! -e $(SPR_BUILD)/own_checks.failed
+
+signoff_levels: $(SIGNOFF_LEVELS)
 
 signoff_$(TOP): private CHECKS_FAILED := $(BUILD)/own_checks.failed
 signoff_$(TOP): $(NETLIST) $(PNR)/6_final.gds $(BUILD)/scan/files.f $(VIEW_FILES) $(BUILD)/release_1.0.ok
@@ -696,7 +779,7 @@ signoff_$(REC): $(REC_NETLIST) $(REC_PNR)/6_final.gds $(REC_BUILD)/scan/files.f 
 	signoff run signoff/$(REC_LEVEL).toml -j $(NUM_THREADS) $(SIGNOFF_FLAGS) || touch $(CHECKS_FAILED)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def CHAIN_FILE=$(REC_BUILD)/scan/chains.txt $(call place_and_route,scripts/scan_chains.tcl,$(REC_BUILD)/scan/chains.log),$(REC)_scan_chains)
 	@$(call own_check,$(call simulate_gates,$(REC_BUILD)/scan/files.f,scan_shift_tb,$(SEED),+chains=$(REC_BUILD)/scan/chains.txt,$(REC_BUILD)/scan/shift.log),$(REC)_scan_shift)
-	@$(call own_check,$(MAKE) -s --no-print-directory $(ECO)_xcheck > /dev/null,$(REC)_xcheck)
+	@$(call own_check,$(MAKE) -s --no-print-directory $(ECO)_xcheck ECO_XCHECK_DIR=$(REC_BUILD) > /dev/null,$(REC)_xcheck)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_vt_share.tcl,$(REC_BUILD)/vt_share.log),$(REC)_vt_share)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clock_gating.tcl,$(REC_BUILD)/clock_gating.log),$(REC)_clock_gating)
 	@$(call own_check,DESIGN_FILE=$(PNR)/6_final.def $(call place_and_route,scripts/check_clocks.tcl,$(REC_BUILD)/clock_balance.log),$(REC)_clock_balance)
@@ -710,12 +793,12 @@ FAULT_STAGE ?= 4_cts
 CHAIN_STAGES ?= 4_cts 6_final
 
 # $(1) target prefix, $(2) build folder, $(3) layout folder, $(4) netlist, $(5) settings of the
-# chain check, $(6) functional constraints if not $(SDC)
+# chain check, $(6) functional constraints if not $(SDC), $(7) further faults
 define layout_checks
-.PHONY: $(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%)
-$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private PNR := $(3)
-$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private NETLIST := $(4)
-$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%): private SDC := $(or $(6),$(SDC))
+.PHONY: $(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%) $(7:%=$(1)_fault_%)
+$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%) $(7:%=$(1)_fault_%): private PNR := $(3)
+$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%) $(7:%=$(1)_fault_%): private NETLIST := $(4)
+$(1)_chains $(1)_hold_buffers $(CHAIN_FAULTS:%=$(1)_fault_%) $(7:%=$(1)_fault_%): private SDC := $(or $(6),$(SDC))
 
 $(1)_chains:
 	@for stage in $$(CHAIN_STAGES); do \
@@ -729,7 +812,7 @@ $(1)_hold_buffers:
 		$$(call place_and_route,scripts/report_hold_buffers.tcl,$(2)/hold_buffers.log); \
 		status=$$$$?; grep '^HOLD BUFFERS' $(2)/hold_buffers.log || tail -n 5 $(2)/hold_buffers.log; exit $$$$status
 
-$(CHAIN_FAULTS:%=$(1)_fault_%): $(1)_fault_%: tests/faults/%.tcl
+$(CHAIN_FAULTS:%=$(1)_fault_%) $(7:%=$(1)_fault_%): $(1)_fault_%: tests/faults/%.tcl
 	DESIGN_FILE=$(3)/$$(FAULT_STAGE).odb $$(call place_and_route,$$<,$(2)/fault_$$*.log)
 endef
 
@@ -745,7 +828,7 @@ $(eval $(call layout_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),FROZEN_ROW
 # the project checks of a level with gated macros on the 1.3 sources, after the sign-off command
 # $(1) target prefix, $(2) build folder, $(3) layout folder, $(4) netlist, $(5) synthesis folder,
 # $(6) view files, $(7) functional constraints, $(8) settings of the clock balance check,
-# $(9) digest check of the release before
+# $(9) digest check of the release before, $(10) further recipe lines
 define gated_level_checks
 $(2)/scan/files.f: $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v $(3)/6_final.odb $(SG_SRC)/patched
 	@mkdir -p $$(@D)
@@ -769,14 +852,14 @@ signoff_$(1): $(4) $(3)/6_final.gds $(2)/scan/files.f $(6) $(9)
 	signoff run signoff/$(TOP)_$(1).toml -j $$(NUM_THREADS) $$(SIGNOFF_FLAGS) || touch $$(CHECKS_FAILED)
 	@$$(call own_check,DESIGN_FILE=$$(PNR)/6_final.def CHAIN_FILE=$(2)/scan/chains.txt $$(call place_and_route,scripts/scan_chains.tcl,$(2)/scan/chains.log),$(1)_scan_chains)
 	@$$(call own_check,$$(call simulate_gates,$(2)/scan/files.f,scan_shift_tb,$$(SEED),+chains=$(2)/scan/chains.txt,$(2)/scan/shift.log),$(1)_scan_shift)
-	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SG)_xcheck > /dev/null,$(1)_xcheck)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SG)_xcheck SG_XCHECK_DIR=$(2) > /dev/null,$(1)_xcheck)
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_sim > /dev/null,$(1)_sim)
 	@$$(call own_check,DESIGN_FILE=$$(PNR)/6_final.def $$(call place_and_route,scripts/check_vt_share.tcl,$(2)/vt_share.log),$(1)_vt_share)
 	@$$(call own_check,GATED_MACROS=8 DESIGN_FILE=$$(PNR)/6_final.def $$(call place_and_route,scripts/check_clock_gating.tcl,$(2)/clock_gating.log),$(1)_clock_gating)
 	@$$(call own_check,$(8)DESIGN_FILE=$$(PNR)/6_final.def $$(call place_and_route,scripts/check_clocks.tcl,$(2)/clock_balance.log),$(1)_clock_balance)
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_chains,$(1)_chains)
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_hold_buffers,$(1)_hold_buffers)
-	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_equiv,$(1)_equiv)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(1)_equiv,$(1)_equiv)$(10)
 endef
 
 $(eval $(call gated_level_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),$(SG_SYNTH),$(SG_VIEW_FILES),$(SDC),,$(BUILD)/release_1.3.ok))
@@ -786,6 +869,59 @@ $(eval $(call gated_level_checks,$(SG),$(SG_BUILD),$(SG_PNR),$(SG_NETLIST),$(SG_
 # rows too.
 $(eval $(call layout_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),FROZEN_ROWS=460,$(SPG_SDC)))
 $(eval $(call gated_level_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),$(SPG_SYNTH),$(SPG_VIEW_FILES),$(SPG_SDC),SRAM_LEAD_MIN=35 ,$(BUILD)/release_1.4.ok))
+
+# The 1.5 level's project checks are those of 1.4 on the 1.5 layout, with the lead bounded at 50 ps
+# too, the spare check on the clock-tree and final databases against the committed spare list,
+# and the four-state run of the final netlist.
+SPARE_FAULTS := spare_cluster_missing spare_input_on_net axi_register_south
+SPARE_STAGES ?= 4_cts 6_final
+SPR_SIM := $(SPR_BUILD)/sim
+
+.PHONY: $(SPR)_sim $(SPR)_spares
+$(SPR)_sim: $(SG_SRC)/patched $(SG_CHECK)
+	$(call sg_bench_runs,$(SPR_SIM),^\+test=(workload|stall),+period_ns=$(SPG_PERIOD_NS))
+
+# no built prerequisites, as for the chain check, so that a fault's damaged database is judged
+$(SPR)_spares: private PNR := $(SPR_PNR)
+$(SPR)_spares: private NETLIST := $(SPR_NETLIST)
+$(SPR)_spares: private SDC := $(SPG_SDC)
+$(SPR)_spares:
+	@for stage in $(SPARE_STAGES); do \
+		SPARE_LIST=views/$(SPR)/$(SPR_SPARE_LIST) DESIGN_FILE=$(SPR_PNR)/$$stage.odb \
+			$(call place_and_route,scripts/check_spares.tcl,$(SPR_BUILD)/spares_$$stage.log) \
+			&& echo "pass spare check at $$stage" \
+			|| { grep -e '^MISS' -e '^SPARE CHECK' $(SPR_BUILD)/spares_$$stage.log | head -n 20 || tail -n 5 $(SPR_BUILD)/spares_$$stage.log; exit 1; }; \
+	done
+
+# The four-state run of a final netlist with spares starts every register, latch and SRAM from a
+# random known state in copies of the models, and the spare flops and clock gates from unknown,
+# so that an unknown at a port or in a register after reset can only come from a spare.
+# SPR_XCHECK_NETLIST can name another netlist, such as a damaged copy, and the copies and the log
+# go to SPR_XCHECK_BUILD.
+SPR_XCHECK_NETLIST ?= $(SPR_PNR)/6_final.v
+SPR_XCHECK_BUILD ?= $(SPR_BUILD)/gate_xcheck
+SPR_XCHECK_TIMEOUT ?= 600
+
+.PHONY: $(SPR)_gate_xcheck
+$(SPR)_gate_xcheck: $(SPR_XCHECK_NETLIST) $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v sim/fakeram_256x64.sv \
+		eco/$(SPR)/gate_xcheck_tb.sv scripts/gate_xcheck_models.py
+	python3 scripts/gate_xcheck_models.py --cells $(BUILD)/scan/cells_L.v $(BUILD)/scan/cells_SL.v \
+		--sram sim/fakeram_256x64.sv --netlist $(SPR_XCHECK_NETLIST) --out $(SPR_XCHECK_BUILD)
+	printf '%s\n' eco/$(SPR)/gate_xcheck_tb.sv $(addprefix $(SPR_XCHECK_BUILD)/,cells.v fakeram_256x64.sv netlist.v) \
+		> $(SPR_XCHECK_BUILD)/files.f
+	timeout $(SPR_XCHECK_TIMEOUT) $(call simulate_gates,$(SPR_XCHECK_BUILD)/files.f,gate_xcheck_tb,$(SEED),$$(cat $(SPR_XCHECK_BUILD)/plusargs),$(SPR_XCHECK_BUILD)/sim.log) \
+		&& tail -n 1 $(SPR_XCHECK_BUILD)/sim.log | grep -qx 'GATE XCHECK PASS' \
+		&& echo "pass $(SPR)_gate_xcheck" \
+		|| { echo "FAIL $(SPR)_gate_xcheck, see $(SPR_XCHECK_BUILD)/sim.log"; tail -n 1 $(SPR_XCHECK_BUILD)/sim.log; exit 1; }
+
+define spr_further_checks
+
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_spares,$(SPR)_spares)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_gate_xcheck,$(SPR)_gate_xcheck)
+endef
+
+$(eval $(call layout_checks,$(SPR),$(SPR_BUILD),$(SPR_PNR),$(SPR_NETLIST),FROZEN_ROWS=460,$(SPG_SDC),$(SPARE_FAULTS)))
+$(eval $(call gated_level_checks,$(SPR),$(SPR_BUILD),$(SPR_PNR),$(SPR_NETLIST),$(SPR_SYNTH),$(SPR_VIEW_FILES),$(SPG_SDC),SRAM_LEAD_MIN=35 SRAM_LEAD_MAX=50 ,$(BUILD)/release_1.4.ok,$(spr_further_checks)))
 
 # simulation
 # Every plusargs entry of design.json is one run of the testbench.
@@ -842,6 +978,19 @@ $(SPG)_cts_equiv: $(SPG_PNR)/4_cts.v $(SG_RTL_FILES)
 $(SPG)_early: $(SPG_PNR)/3_place.def
 	signoff run signoff/$(SPG_LEVEL).toml --early $< -j $(NUM_THREADS) --out $(SPG_BUILD)/signoff_early
 
+# the same for the 1.5 layout, whose clock-tree netlist carries the spares on the chains
+$(SPR_PNR)/4_cts.v: $(SPR_PNR)/4_cts.odb
+$(SPR_PNR)/3_place.def: $(SPR_PNR)/3_place.odb
+
+.PHONY: $(SPR)_cts_equiv $(SPR)_early
+$(SPR)_cts_equiv: private RTL_FILES := $(SG_RTL_FILES)
+$(SPR)_cts_equiv: private SYNTH := $(SPR_SYNTH)
+$(SPR)_cts_equiv: $(SPR_PNR)/4_cts.v $(SG_RTL_FILES)
+	$(call equivalence,$(SPR_BUILD)/equiv_cts,$<)
+
+$(SPR)_early: $(SPR_PNR)/3_place.def
+	signoff run signoff/$(SPR_LEVEL).toml --early $< -j $(NUM_THREADS) --out $(SPR_BUILD)/signoff_early
+
 # continuous integration
 # The function checks of every level, and the newest level's flow through the clock tree with its
 # early sign-off, floorplan and chain checks and the proof of its clock-tree netlist. The layouts of
@@ -882,4 +1031,4 @@ test:
 
 clean:
 	rm -rf $(SYNTH) $(PNR) $(VIEWS) $(BUILD)/sim $(BUILD)/scan $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/signoff_ci \
-		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(BUILD)/release_1.3.* $(BUILD)/release_1.4.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD) $(SPG_BUILD)
+		$(BUILD)/signoff_early $(BUILD)/*.log $(BUILD)/own_checks.failed $(BUILD)/release_1.0.* $(BUILD)/release_1.1.* $(BUILD)/release_1.2.* $(BUILD)/release_1.3.* $(BUILD)/release_1.4.* $(CHOICES) $(ECO_BUILD) $(REC_BUILD) $(SG_BUILD) $(SPG_BUILD) $(SPR_BUILD)
