@@ -238,7 +238,7 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # classes
-set classes {SRAMs registers {clock network} {hold buffers} {combinational logic} {physical cells}}
+set classes {SRAMs registers {clock network} {hold buffers} {combinational logic} {spare cells} {physical cells}}
 set flavours {L LVT R RVT SL SLVT}
 foreach class $classes {
   dict set cells $class 0
@@ -251,6 +251,7 @@ foreach class $classes {
 set missing {}
 set mismatched {}
 set standard_area 0.0
+set spare_gate_power 0.0
 set used 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -262,6 +263,8 @@ foreach inst [$block getInsts] {
     set class SRAMs
   } elseif {$kind eq "physical"} {
     set class {physical cells}
+  } elseif {[string match spare_* $name]} {
+    set class {spare cells}
   } elseif {$kind eq "register"} {
     set class registers
   } elseif {[dict exists $clock_cells $name]} {
@@ -294,6 +297,9 @@ foreach inst [$block getInsts] {
   }
   incr used
   dict set powers $class [lmap sum [dict get $powers $class] value [lrange $row 1 4] {expr {$sum + $value}}]
+  if {[string match spare_*_icg $name]} {
+    set spare_gate_power [expr {$spare_gate_power + [lindex $row 4]}]
+  }
 }
 if {[llength $missing]} {
   fail "[count_of [llength $missing] instance] of the design not in $table_file, such as [lindex $missing 0]"
@@ -320,6 +326,9 @@ set subtotal {0 0.0 {0.0 0.0 0.0 0.0}}
 set total {0 0.0 {0.0 0.0 0.0 0.0}}
 foreach class $classes {
   set figures [list [dict get $cells $class] [dict get $areas $class] [dict get $powers $class]]
+  if {$class eq "spare cells" && ![lindex $figures 0]} {
+    continue
+  }
   puts [format $row_format $class {*}[lrange $figures 0 1] {*}[lmap value [lindex $figures 2] {milliwatts $value}]]
   foreach sum {subtotal total} {
     if {$sum eq "subtotal" && $class in {SRAMs {physical cells}}} {
@@ -331,6 +340,9 @@ foreach class $classes {
 }
 foreach {label sum} [list "standard cells" $subtotal total $total] {
   puts [format $row_format $label {*}[lrange $sum 0 1] {*}[lmap value [lindex $sum 2] {milliwatts $value}]]
+}
+if {[dict get $cells {spare cells}]} {
+  puts "spare cells: [milliwatts $spare_gate_power] mW in their clock gates"
 }
 set cell_area [lindex $subtotal 1]
 set total_powers [lindex $total 2]
