@@ -31,7 +31,7 @@ NETLIST := $(SYNTH)/$(TOP).v
 SDC := constraints/srs_toa_func.sdc
 PNR := $(BUILD)/pnr
 
-.PHONY: all spares spares_synth speed_grade speed_grade_synth picture_speed_grade sram_gating sram_gating_synth sram_gating_sources picture_sram_gating recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
+.PHONY: all spares spares_synth picture_spares speed_grade speed_grade_synth picture_speed_grade sram_gating sram_gating_synth sram_gating_sources picture_sram_gating recovery recovery_synth signoff_recovery picture_recovery synth choices reference_report floorplan pdn place cts route eco final release_layout bus_error_sources bus_error_synth bus_error \
 	bus_error_equiv picture picture_bus_error views signoff signoff_srs_toa signoff_bus_error sim sram_model equiv early test clean FORCE
 .DELETE_ON_ERROR:
 
@@ -535,6 +535,12 @@ picture_$(SPG): $(SPG_PNR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(SPG)_layout.png \
 		-rd width=600 -rd height=400 -rd lefs="$(LEF_FILES)" -r flow/picture.py
 
+# the 1.5 layout, with the spare cells outlined
+picture_$(SPR): $(SPR_PNR)/6_final.gds flow/picture.py
+	klayout -zz -rd gds=$< -rd lyp=$(PLATFORM_DIR)/KLayout/asap7.lyp -rd out=doc/$(SPR)_layout.png \
+		-rd width=900 -rd height=600 -rd marks=$(SPR_PNR)/6_final.def -rd prefix=spare_ \
+		-rd lefs="$(LEF_FILES)" -r flow/picture.py
+
 # the ECO window of release 1.1 (magenta), with the added cells outlined
 ECO_PICTURE_BOX := 102 121 192.78 128.52
 ECO_WINDOW = $(shell sed -n 's/^window \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) \([0-9.]*\) um.*/\1 \2 \3 \4/p' $(ECO_PNR)/reports/5_eco_summary.rpt 2>/dev/null)
@@ -914,10 +920,22 @@ $(SPR)_gate_xcheck: $(SPR_XCHECK_NETLIST) $(BUILD)/scan/cells_L.v $(BUILD)/scan/
 		&& echo "pass $(SPR)_gate_xcheck" \
 		|| { echo "FAIL $(SPR)_gate_xcheck, see $(SPR_XCHECK_BUILD)/sim.log"; tail -n 1 $(SPR_XCHECK_BUILD)/sim.log; exit 1; }
 
+# The sign-off's timer shuts the spare clock gates in both modes, so the shift hops into and out of
+# the spare flops are timed here in the shift mode, where the layout tool's timer clocks them.
+.PHONY: $(SPR)_spare_hops
+$(SPR)_spare_hops: private PNR := $(SPR_PNR)
+$(SPR)_spare_hops: private NETLIST := $(SPR_NETLIST)
+$(SPR)_spare_hops: private SDC := constraints/$(TOP)_shift.sdc
+$(SPR)_spare_hops:
+	@DESIGN_FILE=$(SPR_PNR)/6_final.odb \
+		$(call place_and_route,scripts/check_spare_hops.tcl,$(SPR_BUILD)/spare_hops.log); \
+		status=$$?; grep -e '^MISS' -e '^SPARE HOPS' $(SPR_BUILD)/spare_hops.log | head -n 20 || tail -n 5 $(SPR_BUILD)/spare_hops.log; exit $$status
+
 define spr_further_checks
 
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_spares,$(SPR)_spares)
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_gate_xcheck,$(SPR)_gate_xcheck)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_spare_hops,$(SPR)_spare_hops)
 endef
 
 $(eval $(call layout_checks,$(SPR),$(SPR_BUILD),$(SPR_PNR),$(SPR_NETLIST),FROZEN_ROWS=460,$(SPG_SDC),$(SPARE_FAULTS)))
@@ -993,39 +1011,41 @@ $(SPR)_early: $(SPR_PNR)/3_place.def
 
 # continuous integration
 # The function checks of every level, and the newest level's flow through the clock tree with its
-# early sign-off, floorplan and chain checks and the proof of its clock-tree netlist. The layouts of
-# the older levels and their digests are left to make signoff. Once the patched sources are made,
-# three lanes run side by side: the function checks of 1.0; those of 1.1 and 1.3; and the 1.4 flow
-# with CI_THREADS threads of its own, followed by the 1.4 function checks. Every step runs, each
-# result line gives the step's time, and the last line counts them.
+# spare check, early sign-off, floorplan and chain checks and the proof of its clock-tree netlist.
+# The layouts of the older levels and their digests are left to make signoff. Once the patched
+# sources are made, three lanes run side by side: the function checks of 1.0; those of 1.1, 1.3
+# and 1.4; and the 1.5 flow with CI_THREADS threads of its own, followed by the 1.5 function
+# checks. Every step runs, each result line gives the step's time, and the last line counts them.
 ci_step = { start=$$(date +%s); { $(1); } > $(BUILD)/ci/$(2).log 2>&1 && echo "pass $(2), $$(( $$(date +%s) - start )) s" || { echo "FAIL $(2), $$(( $$(date +%s) - start )) s, see $(BUILD)/ci/$(2).log"; echo $(2) >> $(BUILD)/ci/failed; }; }
 ci_function = signoff run signoff/$(1).toml --only lock$(comma)design$(comma)bench -j $(NUM_THREADS) --out $(BUILD)/signoff_ci_$(1)
 CI_THREADS ?= $(NUM_THREADS)
-CI_STEPS := 14
+CI_STEPS := 16
 
 ci_lane_1.0 = \
 	$(call ci_step,python3 model/check_model.py,model); \
 	$(call ci_step,$(MAKE) -s sram_model,sram_model); \
 	$(call ci_step,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants -j $(NUM_THREADS) --out $(BUILD)/signoff_ci,signoff_function)
 
-ci_lane_1.1_1.3 = \
+ci_lane_1.1_1.4 = \
 	$(call ci_step,$(call ci_function,$(ECO_LEVEL)),signoff_$(ECO)_function); \
 	$(call ci_step,$(MAKE) -s $(ECO)_sim,$(ECO)_sim); \
 	$(call ci_step,$(call ci_function,$(SG_LEVEL)),signoff_$(SG)_function); \
-	$(call ci_step,$(MAKE) -s $(SG)_sim && $(MAKE) -s $(SG)_xcheck,$(SG)_sim)
+	$(call ci_step,$(MAKE) -s $(SG)_sim && $(MAKE) -s $(SG)_xcheck,$(SG)_sim); \
+	$(call ci_step,$(call ci_function,$(SPG_LEVEL)),signoff_$(SPG)_function)
 
-ci_lane_1.4 = \
-	$(call ci_step,$(MAKE) $(SPG)_cts SPG_AFTER= NUM_THREADS=$(CI_THREADS),$(SPG)_clock_tree); \
-	$(call ci_step,$(MAKE) $(SPG)_cts_equiv SPG_AFTER= NUM_THREADS=$(CI_THREADS),$(SPG)_equivalence); \
-	$(call ci_step,$(MAKE) $(SPG)_early SPG_AFTER= NUM_THREADS=$(CI_THREADS),signoff_$(SPG)_early); \
-	$(call ci_step,$(MAKE) -s $(SPG)_chains CHAIN_STAGES=4_cts NUM_THREADS=$(CI_THREADS),$(SPG)_floorplan); \
-	$(call ci_step,$(call ci_function,$(SPG_LEVEL)),signoff_$(SPG)_function); \
-	$(call ci_step,$(MAKE) -s $(SPG)_sim,$(SPG)_sim)
+ci_lane_1.5 = \
+	$(call ci_step,$(MAKE) $(SPR)_cts SPR_AFTER= NUM_THREADS=$(CI_THREADS),$(SPR)_clock_tree); \
+	$(call ci_step,$(MAKE) $(SPR)_cts_equiv SPR_AFTER= NUM_THREADS=$(CI_THREADS),$(SPR)_equivalence); \
+	$(call ci_step,$(MAKE) $(SPR)_early SPR_AFTER= NUM_THREADS=$(CI_THREADS),signoff_$(SPR)_early); \
+	$(call ci_step,$(MAKE) -s $(SPR)_chains CHAIN_STAGES=4_cts NUM_THREADS=$(CI_THREADS),$(SPR)_floorplan); \
+	$(call ci_step,$(MAKE) -s $(SPR)_spares SPARE_STAGES=4_cts NUM_THREADS=$(CI_THREADS),$(SPR)_spare_check); \
+	$(call ci_step,$(call ci_function,$(SPR_LEVEL)),signoff_$(SPR)_function); \
+	$(call ci_step,$(MAKE) -s $(SPR)_sim,$(SPR)_sim)
 
 test:
 	@rm -rf $(BUILD)/ci && mkdir -p $(BUILD)/ci && touch $(BUILD)/ci/failed
 	@$(call ci_step,$(MAKE) -s $(ECO)_sources $(SG)_sources,sources)
-	@{ $(ci_lane_1.0); } & { $(ci_lane_1.1_1.3); } & { $(ci_lane_1.4); }; wait
+	@{ $(ci_lane_1.0); } & { $(ci_lane_1.1_1.4); } & { $(ci_lane_1.5); }; wait
 	@echo "$$(( $(CI_STEPS) - $$(wc -l < $(BUILD)/ci/failed) )) passed, $$(wc -l < $(BUILD)/ci/failed) failed"
 	@test ! -s $(BUILD)/ci/failed
 
