@@ -450,3 +450,92 @@ Release 1.4
        damage the 1.4 clock-tree and final databases, and are caught by
        ``make speed_grade_chains``.
      - The level's ``faults`` check, runs 16, 17 and 18
+
+
+Release 1.5
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A fresh synthesis of a patched RTL maps the lane products anew, and
+       with the operator choices of the old run 36 registers stay undecided,
+       as in 1.1, so a metal fix on 1.5 would fail the equivalence check
+       against a fresh synthesis.
+     - High
+     - The reference of the metal fix is the 1.4 synthesis with the fan-in
+       cones of the changed registers copied in from a synthesis of the
+       patched RTL, with the ``rtl`` check and a project proof beside it.
+     - Answered in the metal-fix release. In 1.5, with the spares in place,
+       the proof of the clock-tree and final netlists against the 1.3 RTL
+       passes (``make spares_cts_equiv``, ``make spares_equiv``), run 19
+   * - H2
+     - A pin channel (8 x 42 um) is closed by the core edge and the macros,
+       and with clusters only on the grid the registers at its closed end
+       lie about 41 um from the nearest one. One row in the band leaves its
+       edge registers about 26 um away.
+     - High
+     - One cluster at the closed end of each of the four channels, two rows
+       in the band, and clusters added beside registers that stay out of
+       reach.
+     - The spare check's worst distance of each region and clock, run 19
+   * - H3
+     - An AXI address register placed 60 um south of the slave, among lane
+       registers, sits among ``clk`` clusters by vote, so the nearest
+       ``aclk`` cluster is 60 um away.
+     - Medium
+     - Domains are given after placement by the vote and then corrected
+       register by register, with a cluster added where neither clock can
+       spare one.
+     - The fault ``axi_register_south``, caught by the spare check, run 19
+   * - H4
+     - The 1.1 decode (AND5, OA211 and BUFx2 among its 24 cells) takes about
+       40 cells of the planned kinds with its hold stages, and the AND5
+       needs gates that a 17-cell cluster holds once.
+     - Medium
+     - NAND3, NOR3 and AND2 in every cluster (20 cells), at least eight
+       clusters within 20 um of the AXI slave's registers, and the sizing
+       stated as about 40 cells and 4 flops.
+     - The spare check's table by unit, run 19
+   * - H5
+     - On a 15 um grid the four neighbours of an interior cluster still
+       cover its area within 15.5 um, so removing it passes the coverage
+       check.
+     - Medium
+     - The spare check compares the database with the committed spare list
+       and names a missing cluster.
+     - The fault ``spare_cluster_missing``, caught as ``cluster 7
+       missing``, run 19
+   * - H6
+     - 8 x 985 = 7,880 flops are scanned, not 7,888, because the reset
+       synchronizers are not, so the chains are not of the length first
+       planned.
+     - Low
+     - The plan gives the rule (7,880 and two for each cluster) and the
+       integration notes the length that the layout has.
+     - The chain check on the clock-tree and final databases (1,003 and
+       1,004 flops at 74 clusters), run 19
+   * - H7
+     - The four-state check simulates the RTL, which has no spare, and
+       stitching by clock leaf could end a chain on a spare flop, whose
+       unknown output would then stay on ``scan_out``.
+     - Low
+     - No chain, and no run ahead of the lockup latch, ends on a spare, and a
+       gate-level four-state run of the final netlist with ``scan_en`` at 0.
+     - ``make spares_gate_xcheck`` and the spare check, run 19. The first
+       stitch ended the ``aclk`` run on a spare and left the lockup latch
+       unknown, which the run caught.
+   * - H8
+     - About 80 free-running ICGx1 clock pins at 1.1 GHz draw 0.1 to 0.2 mW,
+       more than the plan first stated.
+     - Low
+     - The plan's figure is corrected and the power breakdown reports the
+       spare cells and their clock gates.
+     - The 1.5 power breakdown, run 19

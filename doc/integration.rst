@@ -11,7 +11,7 @@ outline was frozen at commit 761fe93 and the RTL at commit 3b2ac1e.
 
 Measured figures in this note come from run 07, the release sign-off of
 commit 0e77fb3, which passed with the release bars, except in Release 1.1,
-Release 1.2, Release 1.3 and Release 1.4.
+Release 1.2, Release 1.3, Release 1.4 and Release 1.5.
 
 
 Release 1.1
@@ -353,6 +353,56 @@ at SS with the kit's view), and its power at 1.1 GHz, which will be higher
 than that of the fixed figure. The macro clock pins lead their launch
 registers by 59.5 to 61.1 ps at FF and their transition is at most 60.6 ps at
 SS.
+
+Release 1.5
+===========
+
+Release 1.5 is release 1.4 laid out again with 74 clusters of spare cells, as
+the base for functional fixes in the metal layers alone. Its RTL, function,
+registers, ID value, cycle counts, clocks (908 and 1,816 ps), port budgets and
+set of timing arcs are those of 1.4, and it is a drop-in for 1.4: the outline,
+pins, pin order, supply straps and abstract are those of 1.0. The views of 1.5
+are built into ``build/spares/views/``, and its timing models of both modes
+and the spare list are committed under ``views/spares/``. The figures of this
+section come from trial 19d and run 20.
+
+What an integrator of 1.4 must redo for 1.5:
+
+- Time the block with the 1.5 models, netlist and SPEF. The placement, the
+  clock tree and the hold repair are new, and the macro clock pins now lead
+  their launch registers by 39.4 to 41.2 ps at FF.
+- Take 37.75 mW at TT on the workload into the budget, against 37.28 mW for
+  1.4. The spares add 0.46 mW, 0.03 mW of it in their clock gates and the
+  rest in the clock tree that reaches them.
+- Generate the test patterns again from the 1.5 netlist and chain file. The
+  chains are longer: four of 1,004 and four of 1,003 flops, the 7,880 scanned
+  flops of 1.4 and the 148 spare flops. A spare flop holds no defined value
+  in functional operation, and no chain ends on one.
+
+What stays is the LEF and its pins, the arcs, the power pins, the routing
+rules over the block, the register map and the cycle behaviour.
+
+The spares lie in 74 clusters of 20 LVT cells (2.71 um2 each, 200.7 um2 in
+all): two each of INVx2, NAND2x1 and NOR2x1, one each of NAND3x1, NOR3x1,
+AND2x2, AOI22x1, OAI22x1, AO22x1, XOR2x1, BUFx4 and HB1xp67, two SDFHx1 behind
+one ICGx1, and a TIELOx1 and a TIEHIx1. 53 clusters lie on a grid of about
+15 um east of the SRAM rows (5 of them on ``aclk``, at the AXI slave), 13 in
+two rows in the band between the SRAM rows and 8 in the pin channels, and 15
+lie within 20 um of the AXI slave's registers. Every register is within
+20 um (Manhattan) of a cluster of its own clock. The spare list
+(``views/spares/srs_toa_spares.txt``) gives each cluster with its centre,
+region and clock, and each cell by name with its cell, place, orientation,
+cluster, clock and tie net, for the metal fix. Gate inputs are on the
+cluster's tie-low net and gate outputs are open. The gates and tie cells carry
+``dont_touch`` in the layout database, which the DEF and the netlist do not
+keep, so a fix that starts from them must set it again from the list.
+
+The SRAM caveats of 1.4 stand: the figures rest on the kit's typical-only view
+and the fixed 2 mW a macro, and a compiled memory must be checked for its
+cycle time, read and setup times and power at 908 ps. By the layout's own
+extraction the read path keeps 108 ps and the macro inputs 385 ps of setup at
+SS with the kit's view, and the transition at the macro clock pins is at most
+60.7 ps at SS.
 
 Pins
 ====

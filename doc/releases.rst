@@ -717,9 +717,104 @@ check, since the level had no recorded figures yet.
 Figures
 -------
 
-The figures of run 17 against the targets of the release are given in the
-README, section `Targets and results, release 1.4
-<../README.md#targets-and-results-release-14-level-srs_toa_speed_grade>`_.
+Every figure comes from run 17, the record sign-off of the five levels from a
+clean clone of commit ef608c8, and from the project's own checks of the same
+run, unless the row says otherwise. Run 18 found the same figures and layout.
+Figures that involve the SRAM rest on its typical-only timing and power views
+and are estimates.
+
+.. list-table:: Release 1.4 targets and results, run 17
+   :header-rows: 1
+   :widths: 25 30 33 12
+
+   * - Target
+     - Required
+     - Measured
+     - Status
+   * - Core clock ``clk``, SS 0.63 V 100 C, 30 ps setup uncertainty, 5% OCV
+     - 1.1 GHz, period at most 0.909 ns, setup at least +10 ps (goals)
+     - 0.908 ns (1,101 MHz), setup slack +31.2 ps (func, SS)
+     - met
+   * - Hold, 8 ps uncertainty
+     - met at SS and FF, at least +5 ps (goal)
+     - +7.8 ps (FF, both modes), +18.2 ps (SS)
+     - met
+   * - AXI clock ``aclk``, divided and synchronous
+     - period at most 1.818 ns (goal)
+     - 1.816 ns (550 MHz), in the slack above; ``aclk`` crossing registers 2.0 ps (SS) and 1.6 ps (FF) after ``clk``, limit 30 ps
+     - met
+   * - Scan shift
+     - 100 MHz
+     - setup slack +4,583 ps (shift, SS)
+     - met
+   * - Modes
+     - func and shift, full scan in 8 chains, clock gating
+     - 8 chains of 985 flops on the clock-tree and final databases, shift simulation passes; 97.8% of 7,888 flops and all 8 macro clock pins gated
+     - met
+   * - Port budgets
+     - 450 ps ``smp_``, 400 ps ``res_``, 1.0 ns ``s_axi_`` and ``irq``, at the 1.4 periods
+     - sign-off ``sdc``, ``slack`` and ``clocks`` checks pass; port skew 13.1 ps
+     - met
+   * - Reset bounds
+     - ``rst_n`` within one ``clk`` cycle, ``aresetn`` within one ``aclk`` cycle
+     - 908 and 1,816 ps, from the period of the constraints
+     - met
+   * - Outline
+     - the 1.0 outline, ports, pins and order
+     - ``frozen`` passes; die 192.78 x 128.52 um, 60.0% routed; LEF equal to 1.0's
+     - met, frozen
+   * - Routing layers
+     - signal M1 to M7, M8 and M9 power only
+     - no wire on M8 or M9
+     - met
+   * - Power (goal)
+     - at most 42.0 mW at TT on the workload at the 1.4 period (1.3: 35.41 at 1.0 GHz)
+     - 37.28 mW, of which SRAMs 18.87, registers 6.16, logic 9.44 and clock network 2.81
+     - met
+   * - Cell area (goal)
+     - at most 8,600 um2
+     - 8,174.3 um2
+     - met
+   * - Vt mix (project check)
+     - SLVT at most 28% of cells
+     - 4.07%
+     - met
+   * - Hold buffers (project check)
+     - at most 2,500 in all and 200 at scan inputs
+     - 1,344 in all, 44 at scan inputs, none at SRAM inputs
+     - met
+   * - SRAM clock
+     - macro pins ahead of the launch registers by at least 35 ps at FF, transition within the view's 227 ps at SS
+     - 59.5 to 61.1 ps ahead, at most 60.6 ps
+     - met
+   * - Macro gating
+     - every macro clock edge with its chip enable asserted or in a stalled cycle
+     - the gating check passes in the workload and stall runs at 908 ps, and catches ``sram_gate_stuck_open``
+     - met
+   * - Static IR drop, 2 mW per SRAM
+     - at most 3% per rail
+     - 0.44% (3.1 mV) on VDD, 0.40% on VSS
+     - met
+   * - Results, throughput, stall
+     - bit-exact against the model, the cycle counts of 1.1
+     - all twelve testbench runs pass at 908 ps (``ue_cycles`` 6,550, group latency 59,068); gate-level runs pass; the four decode faults of 1.1 are caught
+     - met
+   * - Size
+     - about 50,000 cells plus eight SRAMs
+     - 54,391 cells in the 1.4 synthesis
+     - met
+   * - Coverage, mutants
+     - 90% lines and branches; 85% and 70% of mutants
+     - 99.9% and 99.8%; 30 of 30 and 20 of 20
+     - met
+   * - Equivalence
+     - the final netlist against the 1.4 synthesis and the 1.3 RTL
+     - the sign-off's checks pass, and the project's proof of the final netlist against the 1.3 RTL passes, both with ``scan_en`` at 0
+     - met
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 violations, LVS passes
+     - met
 
 .. list-table:: Release 1.4 against 1.3
    :header-rows: 1
