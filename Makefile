@@ -727,9 +727,9 @@ own_check = $(1) && echo "pass $(2)" || { grep -q '^$(2) ' signoff/pending && ec
 
 # The layouts are built first, in order of release and at the thread count of their digests. The
 # six levels share no build folder, so they are then judged SIGNOFF_JOBS at a time with the
-# SIGNOFF_THREADS split between them, the longest first. The target fails at the end if any level
-# had a miss.
-SIGNOFF_JOBS ?= 3
+# SIGNOFF_THREADS split between them, the longest first. Two at a time keep the memory of their
+# sign-off runs within the machine's. The target fails at the end if any level had a miss.
+SIGNOFF_JOBS ?= 2
 SIGNOFF_THREADS ?= $(shell nproc)
 SIGNOFF_LEVELS := signoff_$(ECO) signoff_$(TOP) signoff_$(SPR) signoff_$(SPG) signoff_$(SG) signoff_$(REC)
 LEVEL_THREADS = $(shell echo $$(( $(SIGNOFF_THREADS) / $(SIGNOFF_JOBS) > 0 ? $(SIGNOFF_THREADS) / $(SIGNOFF_JOBS) : 1 )))
