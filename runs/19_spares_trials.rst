@@ -2,11 +2,11 @@ Release 1.5 trial layouts
 =========================
 
 Release 1.5 is the 1.4 block laid out again with spare clusters (``build/spares``), from its own
-synthesis of the 1.4 sources, which gave the 54,391 cells of 1.4. Each trial was built by make at 8
+synthesis of the 1.4 sources, whose netlist is byte for byte that of 1.4 (54,391 cells). Each trial was built by make at 8
 threads in about three minutes from the floorplan to the GDS and judged by the flow's reports, the
 clock balance check, the spare check and the other project checks, and trial 19a also by the
 sign-off command's slack, power and clock checks. Trial 19d is a whole sign-off of the level alone,
-with its project checks, at commit c3467e1 with the scripts of 411dd66. The 1.0 to 1.4 layouts,
+with its project checks, at commit c3467e1 (50 min 11 s at 8 threads, with the rebuild of the six layouts). The 1.0 to 1.4 layouts,
 rebuilt with the changed flow scripts in the same working tree, gave their release digests each
 time, and with the first character of the DEF digest in ``runs/release_1.4.sha256`` changed, make
 stopped with "the 1.4 layout differs from release 1.4".
@@ -55,7 +55,13 @@ Trial 19d, the level's sign-off
 -------------------------------
 
 The layout of 19c, rebuilt with the final scripts, gave the same reports and the same spare list.
-The sign-off passed every check but two, both on the spare flops, which the plan puts on the chains:
+It gave setup +29.3 ps (func, SS), hold +6.5 ps (FF, both modes), 37.748 mW and 8,378 um2, all
+within the goals, and caught all ten faults, among them the three spare faults with ``cluster 7
+missing``, ``spare_0_nand2_0/A is on _026135_, not spare_0_lo`` and ``register
+u_axil_regs.read_addr\[2\]$_DFF_P_ (aclk) is 51.04 um from the nearest aclk cluster (66)``. Every
+project check passed, the proof of the final netlist with its spares against the 1.3 RTL among them.
+The record check failed, since the level had no recorded figures yet. The sign-off passed every
+other check but two, both on the spare flops, which the plan puts on the chains:
 
 .. code-block:: text
 
@@ -100,7 +106,7 @@ workload (``scripts/report_breakdown.tcl``).
      - 1.5 (19d)
    * - Setup slack (func, SS), sign-off
      - +31.2 ps
-     - +30.5 ps
+     - +29.3 ps
    * - Setup by class: lane products, cancel, detect, other
      - 24.0, 26.0, 26.3, 24.8 ps
      - 24.6, 22.4, 24.9, 23.9 ps
@@ -109,7 +115,10 @@ workload (``scripts/report_breakdown.tcl``).
      - 43.5, 108.0, 385.0, 392.0 ps
    * - Hold slack (FF, both modes), sign-off
      - +7.8 ps
-     - +8.9 ps
+     - +6.5 ps
+   * - Clock latency at the registers (SS), sign-off
+     - 285.4 ps
+     - 242.1 ps
    * - Power at TT on the workload
      - 37.284 mW
      - 37.748 mW
