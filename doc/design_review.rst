@@ -475,7 +475,7 @@ Release 1.5
        patched RTL, with the ``rtl`` check and a project proof beside it.
      - Answered in the metal-fix release. In 1.5, with the spares in place,
        the proof of the clock-tree and final netlists against the 1.3 RTL
-       passes (``make spares_cts_equiv``, ``make spares_equiv``), run 19
+       passes (``make spares_cts_equiv``, ``make spares_equiv``), runs 19 and 20
    * - H2
      - A pin channel (8 x 42 um) is closed by the core edge and the macros,
        and with clusters only on the grid the registers at its closed end
@@ -485,7 +485,7 @@ Release 1.5
      - One cluster at the closed end of each of the four channels, two rows
        in the band, and clusters added beside registers that stay out of
        reach.
-     - The spare check's worst distance of each region and clock, run 19
+     - The spare check's worst distance of each region and clock, runs 19 and 20
    * - H3
      - An AXI address register placed 60 um south of the slave, among lane
        registers, sits among ``clk`` clusters by vote, so the nearest
@@ -494,7 +494,7 @@ Release 1.5
      - Domains are given after placement by the vote and then corrected
        register by register, with a cluster added where neither clock can
        spare one.
-     - The fault ``axi_register_south``, caught by the spare check, run 19
+     - The fault ``axi_register_south``, caught by the spare check, runs 19 and 20
    * - H4
      - The 1.1 decode (AND5, OA211 and BUFx2 among its 24 cells) takes about
        40 cells of the planned kinds with its hold stages, and the AND5
@@ -503,7 +503,7 @@ Release 1.5
      - NAND3, NOR3 and AND2 in every cluster (20 cells), at least eight
        clusters within 20 um of the AXI slave's registers, and the sizing
        stated as about 40 cells and 4 flops.
-     - The spare check's table by unit, run 19
+     - The spare check's table by unit, runs 19 and 20
    * - H5
      - On a 15 um grid the four neighbours of an interior cluster still
        cover its area within 15.5 um, so removing it passes the coverage
@@ -512,7 +512,7 @@ Release 1.5
      - The spare check compares the database with the committed spare list
        and names a missing cluster.
      - The fault ``spare_cluster_missing``, caught as ``cluster 7
-       missing``, run 19
+       missing``, runs 19 and 20
    * - H6
      - 8 x 985 = 7,880 flops are scanned, not 7,888, because the reset
        synchronizers are not, so the chains are not of the length first
@@ -521,7 +521,7 @@ Release 1.5
      - The plan gives the rule (7,880 and two for each cluster) and the
        integration notes the length that the layout has.
      - The chain check on the clock-tree and final databases (1,003 and
-       1,004 flops at 74 clusters), run 19
+       1,004 flops at 74 clusters), runs 19 and 20
    * - H7
      - The four-state check simulates the RTL, which has no spare, and
        stitching by clock leaf could end a chain on a spare flop, whose
@@ -529,7 +529,7 @@ Release 1.5
      - Low
      - No chain, and no run ahead of the lockup latch, ends on a spare, and a
        gate-level four-state run of the final netlist with ``scan_en`` at 0.
-     - ``make spares_gate_xcheck`` and the spare check, run 19. The first
+     - ``make spares_gate_xcheck`` and the spare check, runs 19 and 20. The first
        stitch ended the ``aclk`` run on a spare and left the lockup latch
        unknown, which the run caught.
    * - H8
@@ -538,4 +538,6 @@ Release 1.5
      - Low
      - The plan's figure is corrected and the power breakdown reports the
        spare cells and their clock gates.
-     - The 1.5 power breakdown, run 19
+     - The 1.5 power breakdown of trial 19d, run 19: 0.030 mW in the 74 gates
+       and 0.455 mW more in the clock network, whose 62 more buffers reach
+       them

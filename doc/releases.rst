@@ -4,7 +4,7 @@ srs_toa releases
 
 ``srs_toa`` is released as one flat ASAP7 block, and each release is signed
 off as a level of its own by the sign-off command. A release is signed off
-only when its level ends in SIGNOFF PASS. The levels of releases 1.1 to 1.4
+only when its level ends in SIGNOFF PASS. The levels of releases 1.1 to 1.5
 include the locked limits of 1.0, so every target of release 1.0 applies to
 them as well, and they keep the outline, pins, pin order and abstract of
 1.0.
@@ -889,5 +889,120 @@ Open in release 1.4:
 - The SRAM figures rest on the kit's typical-only view and the fixed 2 mW a
   macro of the limits. A compiled memory must be checked for its cycle time
   and power at 1.1 GHz.
+- The open items of release 1.0 that concern the SRAM views, DRC, LVS, the
+  antenna rules and equivalence with ``scan_en`` at 0 still stand.
+- The lead of the SRAM clock is answered in release 1.5, which sets the lead
+  aim at the clock tree's estimate (39.4 to 41.2 ps at FF in trial 19d).
+
+
+Release 1.5
+===========
+
+Release 1.5 is the level ``srs_toa_spares``, built in ``build/spares/``. It is
+release 1.4 laid out again with 74 clusters of spare cells, as the base for
+functional fixes in the metal layers alone: the 1.3 RTL, the 1.4 constraints
+and design file, and a synthesis of its own that gives the 1.4 netlist byte
+for byte, laid out with the 1.4 flow and the spares inserted between global
+placement and legalization, at the 1.0 outline, pins and abstract. It is a
+drop-in for 1.4 with new timing models and longer chains. The build starts
+only once the 1.4 layout has given the digests of run 17
+(``runs/release_1.4.sha256``). The spares, their checks and the targets are
+given in srs_toa specification, section Release 1.5.
+
+Sign-off
+--------
+
+Run 20, the record run of the six levels from a clean clone of commit
+7caefa0, ended in **SIGNOFF OPEN** for this level: every check passed but the
+two ``tool:`` items of ``signoff/pending``, the equivalence check, which
+leaves 13 spare flops undecided, and the constrained check, whose timer shuts
+the spare clock gates in the shift mode too. The project's proof of the final
+netlist with its spares against the 1.3 RTL and its timing of the 161 spare
+hops in the shift mode stand in, and all 13 project checks pass. Run 19
+records the trials and trial 19d, a whole sign-off of the level alone, which
+gave the same figures. **Release 1.5 is not signed off**, so the release run
+with the release bars was not made.
+
+Figures
+-------
+
+The figures of run 20 against the targets of the release are given in the
+README, section `Targets and results, release 1.5
+<../README.md#targets-and-results-release-15-level-srs_toa_spares>`_. Run 19
+compares 1.5 with 1.4 by setup class, power class, hold buffer class, the
+SRAM lead and the coverage of each region.
+
+.. list-table:: Release 1.5 against 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.4 (run 17)
+     - 1.5 (trial 19d)
+   * - Power at TT on the workload
+     - 37.284 mW
+     - 37.748 mW
+   * - SRAMs, registers, clock network, logic, spare cells
+     - 18.87, 6.16, 2.81, 9.44, none
+     - 18.87, 6.13, 3.26, 9.45, 0.03 mW
+   * - Setup and hold slack
+     - +31.2 and +7.8 ps
+     - +29.3 and +6.5 ps
+   * - SLVT share of cells
+     - 4.07%
+     - 4.15%
+   * - Cell area
+     - 8,174.3 um2
+     - 8,378.0 um2
+   * - Hold buffers in all, at scan inputs, at SRAM inputs
+     - 1,344, 44, 0
+     - 1,350, 37, 0
+   * - SRAM lead over the launch registers (FF)
+     - 59.5 to 61.1 ps
+     - 39.4 to 41.2 ps
+   * - Scan chains
+     - 8 of 985 flops
+     - 4 of 1,004 and 4 of 1,003 flops
+
+Closed
+------
+
+Closed in release 1.5, with the figures of runs 19 and 20:
+
+- 74 spare clusters of 20 cells (1,480 cells, 200.7 um2) lie on the grid
+  east of the SRAMs, in two band rows and at the closed ends of the pin
+  channels, and every register lies within 20 um of a cluster of its own
+  clock (worst 17.95 um in the band and 17.79 um for ``aclk``). 15 clusters
+  lie within 20 um of the AXI slave's registers.
+- The spare check compares the clock-tree and final databases with the
+  committed spare list and catches a removed cluster, a spare input on a
+  functional net and an AXI address register moved 40 um south.
+- The 148 spare flops are on the eight chains, which stay balanced, the
+  shift simulation passes, no chain or run ahead of the lockup latch ends on
+  a spare, and the gate-level four-state run of the final netlist shows no
+  unknown at a port or functional register after reset.
+- The SRAM lead is 39.4 to 41.2 ps at FF, within the aim of 35 to 50 ps,
+  with the lead aim set at the clock tree's estimate less the growth that
+  extraction adds.
+- The 1.4 digests of run 17 are checked before the 1.4 sign-off, ``make
+  signoff`` and the 1.5 build, and a changed digest stops make with ``the 1.4
+  layout differs from release 1.4``.
+- ``make signoff`` judges the levels two at a time. Run 20, all six levels with the record bar, took 177 min 10 s.
+
+Open
+----
+
+Open in release 1.5:
+
+- ``srs_toa_spares:equiv:registers`` and
+  ``srs_toa_spares:constrained:endpoints/*``, the two ``tool:`` items above.
+- The spares cost 0.46 mW: 0.03 mW in their clock gates and 0.45 mW in the
+  62 more tree buffers that reach the 74 gates. Tapping the gates onto the
+  tree's leaves saved 49 buffers but left the flow's hold at +3.9 ps (trial
+  19e), and it is not used.
+- The DEF and the netlist do not keep ``dont_touch``, so a metal fix that
+  starts from them must set it again from the spare list.
+- The SRAM figures rest on the kit's typical-only view and the fixed 2 mW a
+  macro of the limits, as in 1.4.
 - The open items of release 1.0 that concern the SRAM views, DRC, LVS, the
   antenna rules and equivalence with ``scan_en`` at 0 still stand.

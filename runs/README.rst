@@ -238,9 +238,30 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,174
      - 54,391
+   * - `19 <19_spares_trials.rst>`_
+     - c3467e1
+     - release 1.5 trials, trial 19d a whole sign-off of the level alone: SIGNOFF FAIL on the two
+       ``tool:`` items and its first record, every project check passed
+     - +29.3
+     - 0
+     - +6.5
+     - none
+     - 0
+     - 8,378
+     - 54,391
+   * - `20 <20_release_1_5_record.rst>`_
+     - 7caefa0
+     - record sign-off of the six levels from a clean clone, two at a time: 1.0, 1.3 and 1.4 SIGNOFF PASS, 1.1, 1.2 and 1.5 SIGNOFF OPEN on their listed items, every project check passed, 177 min
+     - +29.3
+     - 0
+     - +6.5
+     - none
+     - 0
+     - 8,378
+     - 54,391
 
 From run 08 on, a row gives the figures of release 1.1, from run 11 on of release 1.2, and from
-run 13 on of release 1.3, and from run 16 on of release 1.4. Releases 1.2 to 1.4 count the cells
+run 13 on of release 1.3, from run 16 on of release 1.4, and from run 19 on of release 1.5. Releases 1.2 to 1.4 count the cells
 of their own synthesis. The cell
 count of 1.1 is that of the patched RTL synthesized again, the reference for equivalence (from run
 10 on with the operator choices of the 1.0 synthesis), and not of the layout, which keeps the 1.0

@@ -74,6 +74,31 @@ srs_toa_recovery,setup_slack_ns,0.028893
 srs_toa_recovery,synth_cells,54529
 srs_toa_recovery,timed_endpoints,33166
 srs_toa_recovery,wire_length_um,315532
+srs_toa_spares,bench_group_cycles,116490
+srs_toa_spares,bench_group_latency,59068
+srs_toa_spares,bench_queued_latency,59054
+srs_toa_spares,bench_stall_directed_long_added_cycles,6319
+srs_toa_spares,bench_stall_directed_long_stalled_cycles,6319
+srs_toa_spares,bench_stall_directed_short_added_cycles,4215
+srs_toa_spares,bench_stall_directed_short_stalled_cycles,4215
+srs_toa_spares,bench_stall_long_added_cycles,56
+srs_toa_spares,bench_stall_long_stalled_cycles,56
+srs_toa_spares,bench_stall_short_added_cycles,218
+srs_toa_spares,bench_stall_short_stalled_cycles,218
+srs_toa_spares,bench_ue_cycles,6550
+srs_toa_spares,cell_area_um2,8377.97
+srs_toa_spares,core_area_um2,23138.5
+srs_toa_spares,die_area_um2,24776.1
+srs_toa_spares,excepted_endpoints,516
+srs_toa_spares,exceptions,10
+srs_toa_spares,hold_slack_ns,0.00649
+srs_toa_spares,max_delays_ns,12.724
+srs_toa_spares,period_ns,0.908
+srs_toa_spares,power_mw,37.7484
+srs_toa_spares,setup_slack_ns,0.02932
+srs_toa_spares,synth_cells,54391
+srs_toa_spares,timed_endpoints,33156
+srs_toa_spares,wire_length_um,324643
 srs_toa_speed_grade,bench_group_cycles,116490
 srs_toa_speed_grade,bench_group_latency,59068
 srs_toa_speed_grade,bench_queued_latency,59054
