@@ -369,8 +369,8 @@ Release 1.3
        sees no change, the sign-off sets such a mutant aside, and the power
        rises by about 2.4 mW a macro, still under the goal.
      - High
-     - An assertion bound to ``buffer`` requires every macro clock edge to
-       have its chip enable asserted or to fall in a stalled cycle of the
+     - An assertion bound to ``buffer`` requires every macro clock edge
+       outside scan shift to have its chip enable asserted or to fall in a stalled cycle of the
        working half, in the workload and stall runs of the simulator.
      - ``make sram_gating_sim`` and the level's fault
        ``sram_gate_stuck_open``, which fails it while every run of the

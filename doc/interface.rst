@@ -18,7 +18,8 @@ This document governs release 1.0, signed off as the level ``srs_toa``, and
 release 1.1, signed off as the level ``srs_toa_bus_error``. The two releases
 differ only in the AXI response to an address where no register is. Section
 Release 1.1 governs release 1.1 alone, and every other section holds for both
-releases except where it names release 1.0.
+releases except where it names release 1.0. Releases 1.2 to 1.5 behave at the
+ports as release 1.1.
 
 
 Ports
@@ -200,16 +201,16 @@ The tag rules are these:
   half is queued for compute. Groups are computed, and their results sent, in
   the order their occasions completed.
 
-``smp_ready`` is low while ``rst_n`` or the synchronized core reset is
-active, and until a set has been committed since the core reset. Inside an
-occasion a sample can be accepted in each cycle, because the fill half does
-not wait for the compute. Once the last sample is offered, ``smp_ready`` can
-drop for a few cycles while the full half is handed over.
+``smp_ready`` is low while ``rst_n`` or the synchronized core reset is active,
+and until a set has been committed since the core reset. Inside an occasion
+``smp_ready`` is high in every cycle, except that it can be low for one cycle
+within the first 3 cycles after a sample that abandons an occasion. Once the
+last sample is offered, ``smp_ready`` can be low for up to 2 cycles while the
+full half is handed over.
 
 Between occasions a (0,0) waits with ``smp_ready`` low until a buffer half is
-free. A sample with any other tag is accepted and discarded even while no half
-is free, although ``smp_ready`` can stay low for one cycle before it is
-taken.
+free and then for at most 2 cycles, and a sample with any other tag is
+accepted and discarded within 2 cycles even while no half is free.
 
 Each occasion takes a snapshot of the armed configuration when its (0,0) is
 accepted and uses it for its whole group. Which set that is around a commit is
@@ -334,7 +335,9 @@ cleared by ``aresetn``.
      - [2]
      - RO
      - Core
-     - Busy, set while a group is in compute or a half is full
+     - Busy, set while a group is in compute or a half is full. A group's
+       compute ends, and its half is free, when the first beat of its last UE
+       is offered.
    * -
      -
      - [15:8]
@@ -364,7 +367,7 @@ cleared by ``aresetn``.
      - [15:0]
      - RO
      - Core
-     - Groups completed since the core reset, wraps
+     - Groups whose last beat has been taken since the core reset, wraps
    * - 0x01C
      - TAG_ERRORS
      - [15:0]
@@ -425,9 +428,9 @@ Commit
 ------
 
 A write of 1 to COMMIT asks the core to copy the whole staged set into the
-armed set. The flag STATUS[1] is set when the write is accepted, and the B
-response is returned only after the core has made the copy, at which point
-the flag clears. The copy increments the commit count, which is reported with
+armed set. The flag STATUS[1] is set when the write is accepted. STATUS[1]
+clears when the B response is offered, which is only after the core has made
+the copy. The copy increments the commit count, which is reported with
 each group, so the first set committed after a core reset has count 1.
 
 While a commit is pending, ``s_axi_awready`` and ``s_axi_wready`` stay low, so
@@ -457,9 +460,10 @@ The group done event is a change of GROUP_COUNT and the tag error event is a
 change of TAG_ERRORS. The AXI side keeps a copy of each count, compares them
 in each ``aclk`` cycle and sets the sticky IRQ_STATUS bit when they differ.
 Several events between two reads set the bit once. Writing 1 to a bit clears
-it. ``irq`` is high while any IRQ_STATUS bit is set together with its
-IRQ_ENABLE bit. If a write clears a bit in the same ``aclk`` cycle as a new
-event sets it, the bit stays set.
+it. The bit is set at the first ``aclk`` edge after the ``clk`` edge at which
+the count changes, and ``irq`` follows it at once. ``irq`` is high while any
+IRQ_STATUS bit is set together with its IRQ_ENABLE bit. If a write clears a
+bit in the same ``aclk`` cycle as a new event sets it, the bit stays set.
 
 While either synchronized reset is active, each copy loads the count and no
 event is raised. An event that happens during that time is not recorded.
@@ -475,8 +479,11 @@ Requests that meet
    * - Case
      - Outcome
    * - AXI read and write in the same ``aclk`` cycle
-     - Independent. A read of the register being written returns the old
-       value.
+     - Independent. A read returns each register as it is just before the
+       ``aclk`` edge after its address handshake, and a write changes its
+       register at the ``aclk`` edge after the later of its two handshakes. A
+       read whose address handshake is at or before that later handshake
+       returns the old value.
    * - Write address and write data
      - Either order, or the same cycle. The register is written after both
        handshakes and before the B response.
@@ -486,7 +493,7 @@ Requests that meet
        been accepted.
    * - Write while a commit is pending
      - Held with ``s_axi_awready`` and ``s_axi_wready`` low until the COMMIT
-       B response. Reads proceed.
+       B response has been accepted. Reads proceed.
    * - Commit and an occasion start
      - The set is chosen as in Commit above.
    * - Commit written while ``rst_n`` is active
@@ -495,7 +502,8 @@ Requests that meet
    * - W1C of an IRQ_STATUS bit and an event on that bit in the same cycle
      - The bit stays set.
    * - (0,0) offered while both halves are full or in compute
-     - Waits with ``smp_ready`` low until a group ends and frees its half.
+     - Waits with ``smp_ready`` low until the first beat of the last UE of a
+       group is offered, which frees its half.
        Samples with other tags are accepted and discarded meanwhile.
    * - ``res_ready`` low with a beat valid
      - Compute stalls one cycle later, with one extra cycle per stalled cycle.

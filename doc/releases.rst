@@ -589,7 +589,7 @@ power views and are estimates.
      - 47.9 to 50.9 ps ahead, at most 60.7 ps
      - met
    * - Macro gating
-     - every macro clock edge with its chip enable asserted or in a stalled cycle
+     - every macro clock edge outside scan shift with its chip enable asserted or in a stalled cycle
      - the gating check passes in the workload and stall runs (0.602 edges per cycle on the workload), and catches ``sram_gate_stuck_open``
      - met
    * - Static IR drop, 2 mW per SRAM
@@ -788,7 +788,7 @@ and are estimates.
      - 59.5 to 61.1 ps ahead, at most 60.6 ps
      - met
    * - Macro gating
-     - every macro clock edge with its chip enable asserted or in a stalled cycle
+     - every macro clock edge outside scan shift with its chip enable asserted or in a stalled cycle
      - the gating check passes in the workload and stall runs at 908 ps, and catches ``sram_gate_stuck_open``
      - met
    * - Static IR drop, 2 mW per SRAM
