@@ -879,7 +879,7 @@ $(eval $(call gated_level_checks,$(SPG),$(SPG_BUILD),$(SPG_PNR),$(SPG_NETLIST),$
 # The 1.5 level's project checks are those of 1.4 on the 1.5 layout, with the lead bounded at 50 ps
 # too, the spare check on the clock-tree and final databases against the committed spare list,
 # and the four-state run of the final netlist.
-SPARE_FAULTS := spare_cluster_missing spare_input_on_net axi_register_south
+SPARE_FAULTS := spare_cluster_missing spare_input_on_net axi_register_south endpoint_unconstrained
 SPARE_STAGES ?= 4_cts 6_final
 SPR_SIM := $(SPR_BUILD)/sim
 
@@ -931,11 +931,32 @@ $(SPR)_spare_hops:
 		$(call place_and_route,scripts/check_spare_hops.tcl,$(SPR_BUILD)/spare_hops.log); \
 		status=$$?; grep -e '^MISS' -e '^SPARE HOPS' $(SPR_BUILD)/spare_hops.log | head -n 20 || tail -n 5 $(SPR_BUILD)/spare_hops.log; exit $$status
 
+# The unconstrained endpoints of the final database in each mode of the sign-off, with the spare
+# clock gates held shut as the sign-off's timer takes them, must be exactly the SPR_SPARE_FED scan
+# inputs of functional registers that spare flops feed. No built prerequisites, so that a fault's
+# damaged database is judged.
+SPR_SPARE_FED := 13
+SPR_MODES := func:$(SPG_SDC) shift:constraints/$(TOP)_shift.sdc
+
+.PHONY: $(SPR)_unconstrained
+$(SPR)_unconstrained: private PNR := $(SPR_PNR)
+$(SPR)_unconstrained: private NETLIST := $(SPR_NETLIST)
+$(SPR)_unconstrained: private SDC = $$sdc
+$(SPR)_unconstrained:
+	@for entry in $(SPR_MODES); do \
+		mode=$${entry%%:*}; sdc=$${entry#*:}; \
+		MODE=$$mode SPARE_FED=$(SPR_SPARE_FED) DESIGN_FILE=$(SPR_PNR)/6_final.odb \
+			$(call place_and_route,scripts/check_unconstrained.tcl,$(SPR_BUILD)/unconstrained_$$mode.log) \
+			|| { grep -e '^MISS' -e '^UNCONSTRAINED' $(SPR_BUILD)/unconstrained_$$mode.log | head -n 20 || tail -n 5 $(SPR_BUILD)/unconstrained_$$mode.log; exit 1; }; \
+		grep '^UNCONSTRAINED' $(SPR_BUILD)/unconstrained_$$mode.log; \
+	done
+
 define spr_further_checks
 
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_spares,$(SPR)_spares)
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_gate_xcheck,$(SPR)_gate_xcheck)
 	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_spare_hops,$(SPR)_spare_hops)
+	@$$(call own_check,$$(MAKE) -s --no-print-directory $(SPR)_unconstrained,$(SPR)_unconstrained)
 endef
 
 $(eval $(call layout_checks,$(SPR),$(SPR_BUILD),$(SPR_PNR),$(SPR_NETLIST),FROZEN_ROWS=460,$(SPG_SDC),$(SPARE_FAULTS)))

@@ -378,6 +378,14 @@ What an integrator of 1.4 must redo for 1.5:
   chains are longer: four of 1,004 and four of 1,003 flops, the 7,880 scanned
   flops of 1.4 and the 148 spare flops. A spare flop holds no defined value
   in functional operation, and no chain ends on one.
+- Expect the spare flops to be unclocked in a timer that takes the spare
+  clock gates as shut, since their enables are tied low. In both modes the
+  unconstrained endpoints are then exactly the scan inputs of the 148 spare
+  flops and the 13 scan inputs of functional flops that spare flops feed,
+  and no other register input or port (``make spares_unconstrained``). In
+  the shift mode, where ``scan_en`` opens the gates through their test
+  input, the layout tool's timer clocks the spare flops and times all 161 of
+  those hops (``make spares_spare_hops``).
 
 What stays is the LEF and its pins, the arcs, the power pins, the routing
 rules over the block, the register map and the cycle behaviour.

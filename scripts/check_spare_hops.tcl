@@ -45,21 +45,7 @@ if {[catch {read_spef $spef_file} message]} {
 # hops
 # every scan input of a spare flop, and every scan input that a spare flop's output reaches
 # through buffers
-proc scan_loads {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend pins "[$inst getName]/SI"
-    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend pins {*}[scan_loads [[$inst findITerm Y] getNet]]
-    }
-  }
-  return $pins
-}
+source [file join [file dirname [info script]] spare_scan.tcl]
 
 set endpoints {}
 set flops 0
@@ -73,7 +59,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} {
     fail "[$inst getName] has no output net"
   }
-  foreach pin [scan_loads $output] {
+  foreach pin [lmap iterm [spare_scan_loads $output] {string cat "[[$iterm getInst] getName]/SI"}] {
     if {![dict exists $endpoints $pin]} {
       dict set endpoints $pin from
     }

@@ -204,3 +204,14 @@ build = "make spares_fault_axi_register_south FAULT_STAGE=6_final"
 command = "make -s spares_spares"
 says = "from the nearest aclk cluster"
 needs = ["build/spares/pnr/4_cts.odb", "build/spares/pnr/6_final.odb", "build/spares/synth/srs_toa.v"]
+
+# The unconstrained endpoints of the final database in each mode, with the spare clock gates held
+# shut as the sign-off's timer takes them, must be exactly the scan inputs that spare flops feed,
+# so the project's check of them must catch a register input left untimed. This damages the
+# sign-off's copy of the final database.
+[[fault]]
+name = "endpoint_unconstrained"
+build = "make spares_fault_endpoint_unconstrained FAULT_STAGE=6_final"
+command = "make -s spares_unconstrained"
+says = "is not a scan input that a spare flop feeds"
+needs = ["build/spares/pnr/6_final.odb", "build/spares/synth/srs_toa.v"]

@@ -1,12 +1,5 @@
 # deliberate fault for the sign-off's fault check: one AXI address register is moved 40 um south, out of reach of every aclk spare cluster
-source [file join [file dirname [info script]] .. .. flow common.tcl]
-
-set design_file $::env(DESIGN_FILE)
-set_thread_count $threads
-read_libraries
-read_db $design_file
-read_sdc $::env(SDC)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] fault_design.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set shift 40.0
 set reach 20.0
@@ -72,7 +65,4 @@ $moved setLocation $x [expr {$y - round($shift * $dbu)}]
 puts [format "moved %s from %.3f to %.3f um, %.2f um from the nearest aclk cluster" [$moved getName] \
   [expr {double($y) / $dbu}] [expr {double($y) / $dbu - $shift}] $moved_distance]
 
-set root [file rootname $design_file]
-write_db $design_file
-write_def $root.def
-write_verilog $root.v
+write_fault_design

@@ -1,12 +1,5 @@
 # deliberate fault for the sign-off's fault check: one flop of the shortest scan chain is moved into the longest, so the two differ by two flops
-source [file join [file dirname [info script]] .. .. flow common.tcl]
-
-set design_file $::env(DESIGN_FILE)
-set_thread_count $threads
-read_libraries
-read_db $design_file
-read_sdc $::env(SDC)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] fault_design.tcl]
 
 proc flop_clock {inst} {
   return [get_full_name [get_property [register_clock_pin $inst] clocks]]
@@ -131,7 +124,4 @@ foreach chain [list $shortest $longest] change {-1 1} {
 }
 puts "moved [$moved getName] ($clock) behind [$after getName]"
 
-set root [file rootname $design_file]
-write_db $design_file
-write_def $root.def
-write_verilog $root.v
+write_fault_design

@@ -1,12 +1,5 @@
 # deliberate fault for the sign-off's fault check: the lockup latch of one scan chain is removed, so the chain passes from one clock to the other without it
-source [file join [file dirname [info script]] .. .. flow common.tcl]
-
-set design_file $::env(DESIGN_FILE)
-set_thread_count $threads
-read_libraries
-read_db $design_file
-read_sdc $::env(SDC)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] fault_design.tcl]
 
 proc buffer_like {inst} {
   return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
@@ -93,7 +86,4 @@ odb::dbInst_destroy $latch
 odb::dbNet_destroy $output
 puts "removed $name between $before and $after flops, $moved loads moved to [$input getName]"
 
-set root [file rootname $design_file]
-write_db $design_file
-write_def $root.def
-write_verilog $root.v
+write_fault_design

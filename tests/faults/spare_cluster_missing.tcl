@@ -1,12 +1,5 @@
 # deliberate fault for the sign-off's fault check: every cell of one east spare cluster with a cluster of its own clock on each side is removed, and the scan chain is joined round its flops
-source [file join [file dirname [info script]] .. .. flow common.tcl]
-
-set design_file $::env(DESIGN_FILE)
-set_thread_count $threads
-read_libraries
-read_db $design_file
-read_sdc $::env(SDC)
-set block [ord::get_db_block]
+source [file join [file dirname [info script]] fault_design.tcl]
 set dbu [$block getDbUnitsPerMicron]
 set pitch 15.0
 
@@ -109,7 +102,4 @@ lassign [dict get $clusters $removed] x y clock
 puts [format "removed spare cluster %d (%s) at %.2f %.2f um: %d cells, %d nets, the chain joined round %d flops" \
   $removed $clock $x $y [llength [dict get $members $removed]] [dict size $nets] [llength $flops]]
 
-set root [file rootname $design_file]
-write_db $design_file
-write_def $root.def
-write_verilog $root.v
+write_fault_design

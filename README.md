@@ -140,7 +140,7 @@ the project checks on the final layouts, and the faults are left to `make signof
 | `make views`, `make spares_views` | the hand-off views and their committed copies |
 | `make signoff` | the layouts in order of release, each compared with its release digests (`runs/release_*.sha256`), then the six levels two at a time (`SIGNOFF_JOBS`) with the threads of `SIGNOFF_THREADS` split between them: the views, the whole sign-off, then the project's own checks. Run 20 took 177 min 10 s at 8 and then 15 threads, within four hours. |
 | `make NAME_chains`, `make NAME_hold_buffers`, `make NAME_equiv` | the chain check, the hold-buffer bounds and the proof of the final netlist of a level (`recovery`, `sram_gating`, `speed_grade`, `spares`) |
-| `make spares_spares`, `make spares_gate_xcheck`, `make spares_spare_hops` | the spare check on the 1.5 clock-tree and final databases, the gate-level four-state run of the final netlist and the shift-mode timing of the spare hops |
+| `make spares_spares`, `make spares_gate_xcheck`, `make spares_spare_hops`, `make spares_unconstrained` | the spare check on the 1.5 clock-tree and final databases, the gate-level four-state run of the final netlist, the shift-mode timing of the spare hops, and the unconstrained endpoints of the final database in each mode with the spare gates shut |
 | `make sim`, `make bus_error_sim`, `make sram_gating_sim`, `make speed_grade_sim`, `make spares_sim` | the testbench runs of 1.0, of 1.1, and the gating runs of 1.3 and of 1.4 and 1.5 at 908 ps |
 | `make test` | the CI steps above |
 | `make picture_spares` and the like | the layout pictures under `doc/` |
@@ -155,7 +155,7 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 | `sim/` | simulation models of the SRAM macro and the clock-gate cells for the project's own simulations |
 | `model/` | bit-exact reference model, group latency, physical channel stimulus, case generator and self-checks |
 | `tests/cases/` | generated test vectors (configuration, samples, expected result beats and latencies) |
-| `tests/faults/` | faults of the release 1.1 decode, of the scan chains and of a 1.3 macro clock gate, planted in a copy |
+| `tests/faults/` | faults of the release 1.1 decode, of the scan chains, of a 1.3 macro clock gate, and of the 1.5 spares and register timing, planted in a copy |
 | `tb/` | top-level testbench, SRAM model test, four-state reset check, scan shift bench |
 | `eco/bus_error/` | release 1.1: the RTL and testbench patches and the design file of the level |
 | `eco/sram_gating/` | release 1.3: the RTL patch, the design file of the level and the macro gating check |
@@ -163,7 +163,7 @@ A stage is redone when the content of its inputs changes. `build/` may be a link
 | `eco/spares/` | release 1.5: the gate-level four-state testbench of the final netlist |
 | `constraints/` | SDC of the `func` and `shift` modes, and the 1.4 `func` SDC that sets the period of the first |
 | `flow/` | floorplan, power grid, placement and scan, clock tree, routing, ECO, finishing, the release 1.1 ECO, hand-off views and picture, one script a stage, for release 1.2 the scan stitch by clock leaf, the sizing of weak inverters and the recovery, for release 1.3 the placement of the macro gates and their spine (in the placement and clock-tree scripts), for release 1.4 the lead delay of the register trees and the load rules of the recovery, and for release 1.5 the spare insertion (`flow/spares.tcl`) |
-| `scripts/` | the project's own checks (floorplan and chains, Vt share, clock gating, clock balance, scan chains, hold-buffer bounds), the power and area breakdown, the hold buffer report, the netlist cone comparison, the expected power of release 1.3, the setup path classes, and for release 1.5 the spare check, the timing of the spare hops and the model copies of the gate-level four-state run |
+| `scripts/` | the project's own checks (floorplan and chains, Vt share, clock gating, clock balance, scan chains, hold-buffer bounds), the power and area breakdown, the hold buffer report, the netlist cone comparison, the expected power of release 1.3, the setup path classes, and for release 1.5 the spare check, the timing of the spare hops, the check of the unconstrained endpoints and the model copies of the gate-level four-state run |
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `views/` | committed abstract and timing models, written by `make views`, with those of later releases in `views/bus_error/`, `views/recovery/`, `views/sram_gating/`, `views/speed_grade/` and `views/spares/`, which also holds the spare list |
 | `doc/` | specification (`plan.rst`), interface (`interface.rst`), design review, integration notes, releases (`releases.rst`) |
