@@ -541,3 +541,18 @@ Release 1.5
      - The 1.5 power breakdown of trial 19d, run 19: 0.030 mW in the 74 gates
        and 0.455 mW more in the clock network, whose 62 more buffers reach
        them
+   * - H9
+     - The sign-off's constrained check reports one item per mode that holds
+       the whole list of unconstrained endpoints, and the pending row
+       ``endpoints/*`` matches it whatever it holds. A register input left
+       untimed by the clock-tree stitch, the repair, the recovery or a metal
+       fix on the spares would read 14 endpoints, and the level would still
+       end in SIGNOFF OPEN on the same two items.
+     - High
+     - A project check on the final database with each mode's sign-off
+       constraints and the spare gates held shut, which fails unless the
+       unconstrained endpoints are exactly the 13 scan inputs that spare
+       flops feed and the 148 spare scan inputs; the pending row names it
+       and the count.
+     - ``make spares_unconstrained`` and the level's fault
+       ``endpoint_unconstrained``, which it catches, run 21

@@ -913,21 +913,23 @@ Sign-off
 --------
 
 Run 20, the record run of the six levels from a clean clone of commit
-7caefa0, ended in **SIGNOFF OPEN** for this level: every check passed but the
-two ``tool:`` items of ``signoff/pending``, the equivalence check, which
+7caefa0, and run 21, the sign-off of this level alone at commit 27fdd96 on the
+same layout, ended in **SIGNOFF OPEN** for this level: every check passed but
+the two ``tool:`` items of ``signoff/pending``, the equivalence check, which
 leaves 13 spare flops undecided, and the constrained check, whose timer shuts
-the spare clock gates in the shift mode too. The project's proof of the final
-netlist with its spares against the 1.3 RTL and its timing of the 161 spare
-hops in the shift mode stand in, and all 13 project checks pass. Run 19
-records the trials and trial 19d, a whole sign-off of the level alone, which
-gave the same figures. **Release 1.5 is not signed off**, so the release run
-with the release bars was not made.
+the spare clock gates in the shift mode too and so leaves the 13 scan inputs
+that spare flops feed untimed. The project's proof of the final netlist with
+its spares against the 1.3 RTL, its timing of the 161 spare hops in the shift
+mode, and its check that with the spare gates held shut the unconstrained
+endpoints of each mode are exactly those 13 and the 148 spare scan inputs
+stand in, and all 14 project checks and the 11 faults pass. **Release 1.5 is
+not signed off**, so the release run with the release bars was not made.
 
 Figures
 -------
 
-The figures of run 20 against the targets of the release are given in the
-README, section `Targets and results, release 1.5
+The figures of run 20, which run 21 gave again, against the targets of the
+release are given in the README, section `Targets and results, release 1.5
 <../README.md#targets-and-results-release-15-level-srs_toa_spares>`_. Run 19
 compares 1.5 with 1.4 by setup class, power class, hold buffer class, the
 SRAM lead and the coverage of each region.
@@ -967,7 +969,7 @@ SRAM lead and the coverage of each region.
 Closed
 ------
 
-Closed in release 1.5, with the figures of runs 19 and 20:
+Closed in release 1.5, with the figures of runs 19, 20 and 21:
 
 - 74 spare clusters of 20 cells (1,480 cells, 200.7 um2) lie on the grid
   east of the SRAMs, in two band rows and at the closed ends of the pin
@@ -988,6 +990,10 @@ Closed in release 1.5, with the figures of runs 19 and 20:
   signoff`` and the 1.5 build, and a changed digest stops make with ``the 1.4
   layout differs from release 1.4``.
 - ``make signoff`` judges the levels two at a time. Run 20, all six levels with the record bar, took 177 min 10 s.
+- Any unconstrained endpoint other than the scan inputs that spare flops feed
+  and the spare scan inputs fails ``make spares_unconstrained`` and so ``make
+  signoff``, and the fault ``endpoint_unconstrained``, a functional register
+  input moved onto a spare flop's output, is caught by it (run 21).
 
 Open
 ----
@@ -995,7 +1001,8 @@ Open
 Open in release 1.5:
 
 - ``srs_toa_spares:equiv:registers`` and
-  ``srs_toa_spares:constrained:endpoints/*``, the two ``tool:`` items above.
+  ``srs_toa_spares:constrained:endpoints/*``, the two ``tool:`` items above,
+  bounded by ``make spares_equiv`` and ``make spares_unconstrained``.
 - The spares cost 0.46 mW: 0.03 mW in their clock gates and 0.45 mW in the
   62 more tree buffers that reach the 74 gates. Tapping the gates onto the
   tree's leaves saved 49 buffers but left the flow's hold at +3.9 ps (trial

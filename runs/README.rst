@@ -259,6 +259,16 @@ compares with later runs. It is written by ``make signoff SIGNOFF_FLAGS=--record
      - 0
      - 8,378
      - 54,391
+   * - `21 <21_release_1_5_endpoints.rst>`_
+     - 27fdd96
+     - sign-off of level 1.5 alone with the check of the unconstrained endpoints and its fault: SIGNOFF OPEN on the two ``tool:`` items, record check passed, 11 of 11 faults and all 14 project checks passed, 61 min
+     - +29.3
+     - 0
+     - +6.5
+     - none
+     - 0
+     - 8,378
+     - 54,391
 
 From run 08 on, a row gives the figures of release 1.1, from run 11 on of release 1.2, and from
 run 13 on of release 1.3, from run 16 on of release 1.4, and from run 19 on of release 1.5. Releases 1.2 to 1.4 count the cells

@@ -29,7 +29,7 @@ described in [doc/releases.rst](doc/releases.rst).
 | 1.2 | `srs_toa_recovery` | the 1.1 RTL laid out again from synthesis, to recover area and power | SIGNOFF OPEN (power goal) | 12 | d95b17e |
 | 1.3 | `srs_toa_sram_gating` | the 1.1 RTL with a clock gate for each SRAM macro, laid out again with the 1.2 flow | SIGNOFF PASS | 14, 15 | e560433, 591bb62 |
 | 1.4 | `srs_toa_speed_grade` | the 1.3 RTL synthesized and laid out again at 1.1 GHz (908 ps) | SIGNOFF PASS | 17, 18 | ef608c8, fe2abb3 |
-| 1.5 | `srs_toa_spares` | the 1.4 block laid out again with spare cells for metal-only fixes | SIGNOFF OPEN (equivalence, constrained endpoints) | 20 | 7caefa0 |
+| 1.5 | `srs_toa_spares` | the 1.4 block laid out again with spare cells for metal-only fixes | SIGNOFF OPEN (equivalence, constrained endpoints) | 20, 21 | 7caefa0, 27fdd96 |
 
 Release 1.1 is not signed off, because the sign-off's equivalence check leaves 36 registers of
 three lane products undecided (a `tool:` item in `signoff/pending`); the project's own proof stands
@@ -40,16 +40,18 @@ locked limit, with nothing pending, and is a drop-in for 1.3. Its period is 908 
 run of all five levels with the bars of the sign-off command, passed 1.0, 1.3 and 1.4 with every
 project check and gave the 1.4 layout of run 17. Release 1.5 meets every target of its own and
 every project check, but it is not signed off: the sign-off's equivalence and constrained checks
-cannot follow the spare flops on the scan chains (two `tool:` items), and the project's own proof
-and shift timing of those flops stand in. The open items of 1.0 that concern the
+cannot follow the spare flops on the scan chains (two `tool:` items), and the project's own proof,
+its shift timing of those flops and its check that no other register input is unconstrained stand
+in. The open items of 1.0 that concern the
 SRAM's typical-only views, DRC on part of the die, LVS of the metal only, the kit's lack of antenna
 rules and equivalence with `scan_en` at 0 still stand in every release.
 
 ## Targets and results, release 1.5 (level `srs_toa_spares`)
 
 Every figure comes from run 20, the record sign-off of the six levels from a clean clone of commit
-7caefa0, and from the project's own checks of the same run, unless the row says otherwise. Trial 19d,
-a whole sign-off of the level alone, gave the same figures. Release 1.5 holds the locked limits of
+7caefa0, and from the project's own checks of the same run, unless the row says otherwise. Run 21,
+the sign-off of the level alone at commit 27fdd96 on the same layout, gave the same figures and
+passed the record check against them. Release 1.5 holds the locked limits of
 1.0 and the goals of 1.4, unchanged. Its RTL is that of 1.3, and its outline, pins and abstract are
 those of 1.0. Figures that involve the SRAM rest on its typical-only timing and power views and are
 estimates. The targets and figures of earlier releases are in [doc/releases.rst](doc/releases.rst).
@@ -67,7 +69,7 @@ estimates. The targets and figures of earlier releases are in [doc/releases.rst]
 | Vt mix, hold buffers (project checks) | SLVT at most 28%; at most 2,500 hold buffers, 200 at scan inputs | SLVT 4.15%; 1,350 and 37 | met |
 | SRAM clock | lead of at least 35 ps at FF, aim at most 50 ps; transition within 227 ps at SS | 39.4 to 41.2 ps; 60.7 ps | met |
 | Equivalence | final netlist against the 1.4 synthesis and the 1.3 RTL | the `rtl` check and the project's proof against the 1.3 RTL pass with the spares; the sign-off's `equiv` check leaves 13 spare flops undecided (`tool:` item) | open |
-| Constrained endpoints | every register input timed in some mode | the sign-off's timer shuts the spare clock gates in both modes, so the 13 scan inputs behind spare flops are untimed (`tool:` item); the project's shift-mode check times all 161 spare hops, worst hold +11.7 ps | open |
+| Constrained endpoints | every register input timed in some mode | the sign-off's timer shuts the spare clock gates in both modes, so the 13 scan inputs that spare flops feed are untimed (`tool:` item); with the gates held shut the project's check finds exactly those 13 and the 148 spare scan inputs unconstrained in each mode and nothing else, and catches the fault `endpoint_unconstrained` (run 21); its shift-mode check times all 161 spare hops, worst hold +11.7 ps | open |
 | Outline, pins, abstract, routing layers, IR drop, DRC, LVS, function, cycle counts | as 1.4 | `frozen`, `rebuilt` (LEF equal to 1.0's), `routing`, `ir`, `drc`, `lvs`, `bench` and `gatesim` pass; all twelve testbench runs pass at 908 ps | met |
 
 The spares cost 0.46 mW against 1.4, 0.03 mW of it in their clock gates and 0.45 mW in the 62 more
