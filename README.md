@@ -128,9 +128,10 @@ layout, and the floorplan and chain check and the spare check on the 1.5 clock-t
 the patched sources are made, three lanes run side by side: the 1.0 checks, the 1.1, 1.3 and 1.4
 checks, and the 1.5 flow (8 threads, `CI_THREADS`) followed by the 1.5 checks; the function checks
 take 6 threads (`NUM_THREADS`). Each step prints its time, and the run ends with a line `N passed,
-N failed`. A clean clone of 0b2cb5c passed 16 of 16 through `.ci/run` with an empty HOME in
-11 min 4 s on an otherwise idle machine, within the 20-minute aim. Its lanes took 8 min 3 s (1.0),
-11 min 1 s (1.1, 1.3 and 1.4) and 8 min 52 s (1.5).
+N failed`. A clean clone of 8e173da passed 16 of 16 through `.ci/run` with an empty HOME in
+17 min 3 s on an otherwise idle machine, within the 20-minute aim. Its lanes took 12 min 22 s (1.0),
+16 min 58 s (1.1, 1.3 and 1.4) and 16 min 3 s (1.5), by the sums of their steps' times. The same
+steps took 11 min 4 s at 0b2cb5c on the machine of run 20.
 The 1.5 flow in CI starts from synthesis without the older layouts (`SPR_AFTER=`). The layouts of
 1.0 to 1.4 and their release digests, routing and the recovery stage, the views, the sign-off and
 the project checks on the final layouts, and the faults are left to `make signoff`.
